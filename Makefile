@@ -1,0 +1,74 @@
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.SECONDARY:
+.PHONY: FORCE
+
+THREADS ?= 8
+BUILD ?= build
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+PYTHON ?= python3
+OPENROAD ?= openroad
+TIMER ?= /usr/bin/time
+
+-include models/murphi/model.mk
+include tools/tools.mk
+
+# kit views
+ASAP7_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+ASAP7_VTS ?= RVT LVT SLVT
+asap7_libs = $(foreach vt,$(ASAP7_VTS), \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
+macro_libs = $(foreach macro,$(1),$(ASAP7_LIB_DIR)/$(macro).lib)
+
+# Cells without a scan twin, the scan cells themselves, free clock gates and
+# the platform's cells that crowd routing.
+DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* SDF* ICG*
+
+# A stage is redone when the content of an input changes. Each input has a
+# hash file that is rewritten only when the hash differs.
+HASH_DIR := $(BUILD)/hash
+$(HASH_DIR)/%.sha: % FORCE
+	@mkdir -p $(@D)
+	@sha256sum $< | cut -d' ' -f1 > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+hashes = $(addprefix $(HASH_DIR)/,$(addsuffix .sha,$(1)))
+
+# $(call settings,TEXT): body of a rule whose file holds the settings of a stage
+define settings
+	@mkdir -p $(@D)
+	@echo '$(strip $(1))' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# $(call timed,LOGDIR,STAGE): wall time and peak memory of a stage
+timed = mkdir -p $(1) && $(TIMER) -f "$(2): %e s, %M KB" -o $(1)/$(2).time
+
+# common layout scripts
+FLOW_COMMON := flow/common/setup.tcl flow/common/checks.tcl flow/common/scan.tcl
+
+# levels
+include flow/bank/bank.mk
+
+.PHONY: tool-versions
+tool-versions:
+	@$(call tool_versions)
+
+# every landing: the sign-off groups that need no layout at each level, the
+# bank through global placement with its checks and proof, and the early
+# sign-off of each level
+CI_SIGNOFF_GROUPS ?= lock,design,bench
+CI_LEVELS := $(basename $(filter-out %.limits.toml,$(notdir $(wildcard signoff/*.toml))))
+.PHONY: ci ci-signoff
+ci-signoff:
+	@for level in $(CI_LEVELS); do \
+	  echo "signoff $$level: $(CI_SIGNOFF_GROUPS)"; \
+	  signoff run signoff/$$level.toml --only $(CI_SIGNOFF_GROUPS) || exit 1; \
+	done
+ci: ci-signoff ci-bank bank-early $(if $(wildcard flow/top/top.mk),top-early)
+
+-include flow/top/top.mk

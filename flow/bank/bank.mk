@@ -1,0 +1,125 @@
+# tcc_bank, the bank partition
+
+BANK_DIR := $(BUILD)/tcc_bank
+BANK_LOGS := $(BANK_DIR)/logs
+DEPTH ?= 8
+BANK_RTL := rtl/tcc_pkg.sv rtl/tcc_bank.sv rtl/tcc_bank_inq.sv rtl/tcc_bank_walkq.sv rtl/tcc_bank_expq.sv \
+  rtl/tcc_preagg.sv rtl/tcc_rmw.sv rtl/tcc_sram_256x128.sv rtl/tcc_sram_256x64.sv rtl/tcc_clock_gate.sv rtl/tcc_sync.sv
+BANK_SDC := constraints/tcc_bank.sdc
+BANK_MACROS := fakeram_256x128 fakeram_256x64
+BANK_SCAN_CHAINS ?= 8
+BANK_UTILIZATION ?= 0.53
+BANK_CELL_AREA ?= 4224
+BANK_PLACE_DENSITY ?= 0.62
+BANK_EQUIV_SECONDS ?= 600
+
+BANK_SYNTH := $(BANK_DIR)/1_synth/tcc_bank.v
+BANK_LAYOUT_ENV = FLOW_PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DESIGN=tcc_bank FLOW_BUILD=$(BANK_DIR) \
+  FLOW_THREADS=$(THREADS) FLOW_MACROS="$(BANK_MACROS)" FLOW_NETLIST=$(BANK_SYNTH) FLOW_SDC=$(BANK_SDC) \
+  BANK_UTILIZATION=$(BANK_UTILIZATION) BANK_CELL_AREA=$(BANK_CELL_AREA) \
+  BANK_PLACE_DENSITY=$(BANK_PLACE_DENSITY) BANK_SCAN_CHAINS=$(BANK_SCAN_CHAINS)
+
+$(BANK_DIR)/settings/synth.txt: FORCE
+	$(call settings,DEPTH=$(DEPTH) VTS=$(ASAP7_VTS) DONT_USE=$(DONT_USE) THREADS=$(THREADS))
+$(BANK_DIR)/settings/floorplan.txt: FORCE
+	$(call settings,UTILIZATION=$(BANK_UTILIZATION) CELL_AREA=$(BANK_CELL_AREA))
+$(BANK_DIR)/settings/place.txt: FORCE
+	$(call settings,DENSITY=$(BANK_PLACE_DENSITY) CHAINS=$(BANK_SCAN_CHAINS))
+
+# 1 synthesis
+$(BANK_SYNTH): $(call hashes,$(BANK_RTL) $(BANK_SDC) tools/synth.tcl) $(BANK_DIR)/settings/synth.txt
+	@rm -rf $(BANK_DIR)/1_synth
+	$(call timed,$(BANK_LOGS),1_synth) env SYNTH_TOP=tcc_bank SYNTH_OUT=$(BANK_DIR)/1_synth SYNTH_THREADS=$(THREADS) \
+	  SYNTH_LIBS="$(call asap7_libs,SS)" SYNTH_MACRO_LIBS="$(call macro_libs,$(BANK_MACROS))" \
+	  SYNTH_DONT_USE="$(DONT_USE)" SYNTH_RTL="$(BANK_RTL)" SYNTH_PARAMS="DEPTH=$(DEPTH)" \
+	  SYNTH_SDC=$(BANK_SDC) SIGNOFF_MODE=func $(call run_synthesis,$(BANK_LOGS)/1_synth.log)
+	@grep -E '^(cells|registers|area)' $(BANK_DIR)/1_synth/results.txt
+$(BANK_DIR)/synth.v: $(BANK_SYNTH)
+	cp $< $@
+
+# 2 floorplan, 3 power grid, 4 scan swap, 5 placement
+bank_stage_inputs = $(call hashes,$(BANK_SDC) $(FLOW_COMMON) flow/bank/$(1).tcl $(2))
+
+$(BANK_DIR)/2_floorplan.def $(BANK_DIR)/floorplan.settings &: $(call bank_stage_inputs,floorplan,$(BANK_SYNTH)) $(BANK_DIR)/settings/floorplan.txt
+	$(call timed,$(BANK_LOGS),2_floorplan) env $(BANK_LAYOUT_ENV) $(call run_layout,flow/bank/floorplan.tcl,$(BANK_LOGS)/2_floorplan.log)
+$(BANK_DIR)/3_pdn.def: $(call bank_stage_inputs,pdn,$(BANK_DIR)/2_floorplan.def)
+	$(call timed,$(BANK_LOGS),3_pdn) env $(BANK_LAYOUT_ENV) $(call run_layout,flow/bank/pdn.tcl,$(BANK_LOGS)/3_pdn.log)
+$(BANK_DIR)/4_scan_swap.def: $(call bank_stage_inputs,scan_swap,$(BANK_DIR)/3_pdn.def)
+	$(call timed,$(BANK_LOGS),4_scan_swap) env $(BANK_LAYOUT_ENV) $(call run_layout,flow/bank/scan_swap.tcl,$(BANK_LOGS)/4_scan_swap.log)
+$(BANK_DIR)/5_1_global_place.def: $(call bank_stage_inputs,global_place,$(BANK_DIR)/4_scan_swap.def) $(BANK_DIR)/settings/place.txt
+	$(call timed,$(BANK_LOGS),5_1_global_place) env $(BANK_LAYOUT_ENV) $(call run_layout,flow/bank/global_place.tcl,$(BANK_LOGS)/5_1_global_place.log)
+$(BANK_DIR)/5_2_scan_stitch.def: $(call bank_stage_inputs,scan_stitch,$(BANK_DIR)/5_1_global_place.def)
+	$(call timed,$(BANK_LOGS),5_2_scan_stitch) env $(BANK_LAYOUT_ENV) $(call run_layout,flow/bank/scan_stitch.tcl,$(BANK_LOGS)/5_2_scan_stitch.log)
+$(BANK_DIR)/5_3_place.def: $(call bank_stage_inputs,detail_place,$(BANK_DIR)/5_2_scan_stitch.def)
+	$(call timed,$(BANK_LOGS),5_3_place) env $(BANK_LAYOUT_ENV) $(call run_layout,flow/bank/detail_place.tcl,$(BANK_LOGS)/5_3_place.log)
+
+# 6 timing at the slow corner
+$(BANK_DIR)/6_timing/summary.txt: $(call bank_stage_inputs,timing,$(BANK_DIR)/5_3_place.def)
+	$(call timed,$(BANK_LOGS),6_timing) env $(BANK_LAYOUT_ENV) $(call run_layout,flow/bank/timing.tcl,$(BANK_LOGS)/6_timing.log)
+	@cat $@
+
+# abstract of the placed bank for the top's floorplan
+$(BANK_DIR)/tcc_bank.lef: $(call bank_stage_inputs,abstract,$(BANK_DIR)/5_3_place.def)
+	$(call timed,$(BANK_LOGS),abstract) env $(BANK_LAYOUT_ENV) $(call run_layout,flow/bank/abstract.tcl,$(BANK_LOGS)/abstract.log)
+
+# equivalence of the stitched netlist with the RTL, scan held off
+BANK_EQUIV := $(BANK_DIR)/equiv
+$(BANK_EQUIV)/passed: $(call hashes,$(BANK_DIR)/5_2_scan_stitch.def $(BANK_RTL) tools/equiv_netlist.py tools/tools.mk)
+	@rm -rf $(BANK_EQUIV) && mkdir -p $(BANK_EQUIV)/in $(BANK_LOGS)
+	$(call run_reference,tcc_bank,$(call asap7_libs,SS) $(call macro_libs,$(BANK_MACROS)),$(BANK_RTL),$(BANK_EQUIV)/in/reference.v,$(BANK_LOGS)/equiv_reference.log)
+	$(PYTHON) tools/equiv_netlist.py $(BANK_DIR)/5_2_scan_stitch.v $(BANK_EQUIV)/in/netlist.v scan_out
+	cp -r $(BANK_DIR)/1_synth/stages $(BANK_EQUIV)/in/stages
+	printf '$(call equivalence_job,tcc_bank,$(abspath $(call asap7_libs,SS) $(call macro_libs,$(BANK_MACROS))),core_clk,$(BANK_EQUIV_SECONDS))' > $(BANK_EQUIV)/job.yaml
+	$(call run_equivalence,$$(realpath $(BANK_EQUIV)),$(abspath $(BANK_LOGS))/equiv.log,$(TIMER) -f "equiv: %e s$(comma) %M KB" -o $(abspath $(BANK_LOGS))/equiv.time)
+	@tail -3 $(BANK_LOGS)/equiv.log
+	@touch $@
+
+# floorplan and scan targets held against the placed design
+bank_check = env CHECK_DEF=$(1) CHECK_SETTINGS=$(BANK_DIR)/floorplan.settings CHECK_CHAINS=$(BANK_SCAN_CHAINS) \
+  CHECK_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(foreach macro,$(BANK_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)" \
+  CHECK_NORTH="stb_* cfg_* walk_*" CHECK_SOUTH="bex_* core_clk core_rst_n scan_* test_mode" \
+  $(call run_layout,scripts/check_floorplan.tcl,$(2))
+$(BANK_DIR)/check_floorplan.passed: $(call hashes,$(BANK_DIR)/5_2_scan_stitch.def $(BANK_DIR)/floorplan.settings scripts/check_floorplan.tcl)
+	$(call bank_check,$(BANK_DIR)/5_2_scan_stitch.def,$(BANK_LOGS)/check_floorplan.log) || { tail -20 $(BANK_LOGS)/check_floorplan.log; exit 1; }
+	@grep '^check_floorplan' $(BANK_LOGS)/check_floorplan.log
+	@touch $@
+
+# The check must be seen to fail: a copy of the placed design with way 0's
+# first record macro turned a quarter and moved across the west channel.
+bank-check-floorplan-broken: $(BANK_DIR)/5_2_scan_stitch.def
+	sed -E '/^ *- u_rec0a[^ ]* fakeram/ s/\( [0-9]+ [0-9]+ \) FN/( 1080 170000 ) W/' $< > $(BANK_DIR)/broken.def
+	@if ! grep -Eq '^ *- u_rec0a.*\) W ;' $(BANK_DIR)/broken.def; then echo "broken copy not made"; exit 1; fi
+	@if $(call bank_check,$(BANK_DIR)/broken.def,$(BANK_LOGS)/check_floorplan_broken.log); then \
+	  echo "check_floorplan passed a broken floorplan"; exit 1; fi
+	@grep '^check_floorplan' $(BANK_LOGS)/check_floorplan_broken.log
+	@echo "check_floorplan failed on the broken copy, as it must"
+
+# picture of the placed bank
+doc/tcc_bank_placed.png: $(call hashes,$(BANK_DIR)/5_3_place.def scripts/layout_picture.tcl)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BANK_DIR)/5_3_place.def PICTURE_OUT=$(abspath $@) \
+	  PICTURE_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(foreach macro,$(BANK_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)" \
+	  $(OPENROAD) -no_splash -exit scripts/layout_picture.tcl > $(BANK_LOGS)/picture.log 2>&1
+
+# early sign-off of the placed bank, by default the stitched global placement that CI builds
+BANK_EARLY_DEF ?= $(BANK_DIR)/5_2_scan_stitch.def
+bank-early: $(BANK_EARLY_DEF)
+	signoff run signoff/tcc_bank.toml --early $< --out $(BANK_DIR)/early
+
+.PHONY: bank-synth bank-floorplan bank-pdn bank-scan-swap bank-global-place bank-stitch bank-place bank-timing \
+  bank-equiv bank-check-floorplan bank-check-floorplan-broken bank-picture bank-abstract bank-early ci-bank
+bank-synth: $(BANK_DIR)/synth.v
+bank-floorplan: $(BANK_DIR)/2_floorplan.def
+bank-pdn: $(BANK_DIR)/3_pdn.def
+bank-scan-swap: $(BANK_DIR)/4_scan_swap.def
+bank-global-place: $(BANK_DIR)/5_1_global_place.def
+bank-stitch: $(BANK_DIR)/5_2_scan_stitch.def
+bank-place: $(BANK_DIR)/5_3_place.def
+bank-timing: $(BANK_DIR)/6_timing/summary.txt
+bank-equiv: $(BANK_EQUIV)/passed
+bank-check-floorplan: $(BANK_DIR)/check_floorplan.passed
+bank-picture: doc/tcc_bank_placed.png
+bank-abstract: $(BANK_DIR)/tcc_bank.lef
+
+# continuous integration: the bank through global placement and scan
+# stitching, its checks, and the proof of that netlist against the RTL
+ci-bank: bank-stitch bank-check-floorplan bank-check-floorplan-broken bank-equiv

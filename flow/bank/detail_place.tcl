@@ -1,0 +1,20 @@
+source [file dirname [info script]]/../common/setup.tcl
+flow_stage_start
+flow_load 5_2_scan_stitch
+set_dont_use $flow_dont_use
+estimate_parasitics -placement
+
+# design rules first: this also builds the buffer tree of scan_en
+repair_design
+detailed_placement
+
+# setup at the slow corner, then hold on the scan paths
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin 0
+detailed_placement
+check_placement -verbose
+
+flow_save 5_3_place
+write_verilog $flow_build/5_3_place.v
+flow_stage_end detail_place

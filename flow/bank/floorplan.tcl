@@ -1,0 +1,155 @@
+source [file dirname [info script]]/../common/setup.tcl
+flow_stage_start
+
+flow_read_libraries
+read_verilog [flow_env FLOW_NETLIST]
+link_design $flow_design
+flow_read_constraints
+set_dont_use $flow_dont_use
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} { expr {$value / double($::dbu)} }
+
+# cell and macro area of the netlist
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} { set macro_area [expr {$macro_area + $area}] } else { set cell_area [expr {$cell_area + $area}] }
+}
+
+# The outline follows the placed cell area when one has been measured
+# (BANK_CELL_AREA), else the netlist's area with an allowance for taps, ties
+# and placement buffers.
+set utilization [flow_env BANK_UTILIZATION 0.53]
+set placed_area [flow_env BANK_CELL_AREA [expr {$cell_area * [flow_env BANK_AREA_GROWTH 1.06]}]]
+puts [format "floorplan: netlist cells %.1f um2, macros %.1f um2, planned cell area %.1f um2" $cell_area $macro_area $placed_area]
+
+# site grid
+set site_width 0.054
+set row_height 0.270
+# macros go on a 2.16 um step in y, where rows and M4 tracks meet, so that their M4 pins sit on tracks
+set macro_step_y 2.160
+set macro_step_x 0.432
+proc snap_up {value step} { expr {ceil($value / $step - 1e-9) * $step} }
+proc snap_down {value step} { expr {floor($value / $step + 1e-9) * $step} }
+
+# macros
+proc find_macro {pattern} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} { lappend found $inst }
+  }
+  if {[llength $found] != 1} { error "floorplan: [llength $found] macros match $pattern" }
+  return [lindex $found 0]
+}
+foreach name {rec0a rec0b rec1a rec1b tag0 tag1} {
+  set macro($name) [find_macro "*u_$name*"]
+}
+set record_width [um [[$macro(rec0a) getMaster] getWidth]]
+set record_height [um [[$macro(rec0a) getMaster] getHeight]]
+set tag_width [um [[$macro(tag0) getMaster] getWidth]]
+set tag_height [um [[$macro(tag0) getMaster] getHeight]]
+
+# Core width: two record columns and the tag column with the widest channel
+# allowed between them, and the height from the target utilization. Where the
+# record columns and the north strip need more height than that, the height is
+# held at their need and the channels narrow to keep the utilization.
+set channel_max [flow_env BANK_CHANNEL 12.0]
+set margin 1.08
+set halo_x 1.0
+set halo_y 1.08
+set record_top [expr {[snap_up $margin $macro_step_y] + [snap_up $record_height $macro_step_y] + $record_height - $margin}]
+proc strip_depth {width height} {
+  set free [expr {$width * $height - $::macro_area}]
+  snap_up [expr {$free * (1.0 - 53.0 / 56.0) / $width}] $::row_height
+}
+set core_area [expr {$macro_area + $placed_area / $utilization}]
+set channel $channel_max
+for {set round 0} {$round < 4} {incr round} {
+  set core_width [expr {2 * $record_width + $tag_width + 2 * $channel}]
+  set core_height [snap_up [expr {$core_area / $core_width}] $row_height]
+  set least_height [snap_up [expr {$record_top + $halo_y + [strip_depth $core_width $core_height]}] $row_height]
+  if {$core_height >= $least_height} break
+  set channel [expr {min($channel_max, ($core_area / $least_height - 2 * $record_width - $tag_width) / 2.0)}]
+}
+if {$core_height < $least_height} { set core_height $least_height }
+
+# columns on the site grid, channels never wider than planned
+set west_x $margin
+set tag_x [snap_down [expr {$west_x + $record_width + $channel}] $macro_step_x]
+set east_sites [expr {int(floor(($tag_x + $tag_width + $channel + $record_width - $margin) / $site_width + 1e-9))}]
+set core_width [expr {$east_sites * $site_width}]
+set east_x [expr {$margin + $core_width - $record_width}]
+set strip [strip_depth $core_width $core_height]
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]] \
+  -site asap7sc7p5t
+source $flow_platform/openRoad/make_tracks.tcl
+set strip_edge [expr {$margin + $core_height - $strip}]
+puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um, north strip %.3f um (second revision edge at y %.3f)" \
+  $core_width $core_height $die_width $die_height $strip $strip_edge]
+
+# Record macros: way 0 on the west edge with pins to the east (MY), way 1 on
+# the east edge with pins to the west (R0); a above b.
+set low_y [snap_up $margin $macro_step_y]
+set high_y [expr {$low_y + [snap_up $record_height $macro_step_y]}]
+place_macro -macro_name [$macro(rec0a) getName] -location [list $west_x $low_y] -orientation MY -exact
+place_macro -macro_name [$macro(rec0b) getName] -location [list $west_x $high_y] -orientation MY -exact
+place_macro -macro_name [$macro(rec1a) getName] -location [list $east_x $low_y] -orientation R0 -exact
+place_macro -macro_name [$macro(rec1b) getName] -location [list $east_x $high_y] -orientation R0 -exact
+
+# Tag macros: a middle column whose foot stands above the south edge, so that
+# both channels meet below it; way 0's pins face west, way 1's east.
+set tag_y [snap_up [expr {$margin + [flow_env BANK_TAG_FOOT 22.0]}] $macro_step_y]
+set tag_upper_y [expr {$tag_y + [snap_up $tag_height $macro_step_y]}]
+place_macro -macro_name [$macro(tag0) getName] -location [list $tag_x $tag_y] -orientation R0 -exact
+place_macro -macro_name [$macro(tag1) getName] -location [list $tag_x $tag_upper_y] -orientation MY -exact
+foreach name [array names macro] { $macro($name) setPlacementStatus FIRM }
+checks_macros {R0 MY} $strip_edge
+puts [format "floorplan: channels %.3f and %.3f um" \
+  [expr {$tag_x - $west_x - $record_width}] [expr {$east_x - $tag_x - $tag_width}]]
+
+# halos: hard placement blockages around each macro, so that no cell stands
+# against its pins, not even during global placement
+foreach name [array names macro] {
+  set box [$macro($name) getBBox]
+  set hx [expr {round($halo_x * $dbu)}]
+  set hy [expr {round($halo_y * $dbu)}]
+  odb::dbBlockage_create $block [expr {[$box xMin] - $hx}] [expr {[$box yMin] - $hy}] \
+    [expr {[$box xMax] + $hx}] [expr {[$box yMax] + $hy}]
+}
+
+# taps, with rows kept clear of the macros by the halo
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x $halo_x -halo_width_y $halo_y
+
+# pins: steering, configuration and walk on the north edge, the rest on the
+# south edge between the record columns
+set north [get_ports {stb_* cfg_* walk_*}]
+set south_ports {}
+foreach port [get_ports *] {
+  if {[lsearch -exact $north $port] < 0} { lappend south_ports [get_name $port] }
+}
+set channel_west [expr {$west_x + $record_width + $halo_x}]
+set channel_east [expr {$east_x - $halo_x}]
+set_io_pin_constraint -pin_names [lmap port $north { get_name $port }] -region top:*
+set_io_pin_constraint -pin_names $south_ports -region [format "bottom:%.3f-%.3f" $channel_west $channel_east]
+place_pins -hor_layers M4 -ver_layers {M3 M5} -corner_avoidance 1.0
+
+set_routing_layers -signal $flow_min_layer-$flow_max_layer
+
+# settings for the checks of the floorplan
+set settings [open $flow_build/floorplan.settings w]
+foreach {key value} [list utilization $utilization channel_max $channel_max halo_x $halo_x halo_y $halo_y \
+    strip_edge $strip_edge max_layer $flow_max_layer macro_area $macro_area] {
+  puts $settings "$key $value"
+}
+close $settings
+
+flow_save 2_floorplan
+flow_stage_end floorplan
