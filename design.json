@@ -49,18 +49,19 @@
  "bench": {
   "top": "tcc_tb",
   "files": [
+   "tb/cells/ICGx2_ASAP7_75t_R.sv",
    "tb/tcc_tb_pkg.sv",
    "tb/tcc_ref_model.sv",
    "tb/tcc_tb.sv"
   ],
   "inc": [],
   "data": [],
-  "seconds": 40,
+  "seconds": 10,
   "plusargs": [
    "+test=workload",
    "+test=reset_core",
    "+test=reset_apb",
-   "+test=reset_both",
+   "+test=reset_both +verilator+rand+reset+2 +verilator+seed+5",
    "+test=reset_sweep",
    "+test=pipeline",
    "+test=backpressure",

@@ -37,19 +37,20 @@
    "rtl/tcc_regs.sv",
    "rtl/tcc_regs_core.sv",
    "rtl/tcc_top.sv",
+   "tb/cells/ICGx2_ASAP7_75t_R.sv",
    "tb/tcc_tb_pkg.sv",
    "tb/tcc_ref_model.sv",
    "tb/tcc_tb.sv"
   ],
   "inc": [],
   "data": [],
-  "seconds": 40,
+  "seconds": 10,
   "instance": "dut.u_bank0",
   "plusargs": [
    "+test=workload",
    "+test=reset_core",
    "+test=reset_apb",
-   "+test=reset_both",
+   "+test=reset_both +verilator+rand+reset+2 +verilator+seed+5",
    "+test=reset_sweep",
    "+test=pipeline",
    "+test=backpressure",
