@@ -1,0 +1,1030 @@
+Sundsvall-TCC specification
+===========================
+
+Sundsvall-TCC is the in-band telemetry flow-context cache of a 2x400G NIC. It
+keeps one record for each flow that the host collector watches, merges a stream
+of per-packet updates into those records, and exports a record to the host when
+the record is evicted, aged out or flushed, or when one of its counters reaches
+half of its range. The block is built in ASAP7 for a core clock of 1.06 GHz
+(943 ps). It is a top level, ``tcc_top``, that holds four copies of one hardened
+partition, ``tcc_bank``, placed as ``u_bank0`` to ``u_bank3``. The bank index is
+the instance number.
+
+What is seen at the ports and registers, and the outcome wherever requests meet,
+is given in the Sundsvall-TCC interface. The targets are those of the
+Sundsvall-TCC requirements, Targets. Figures that rest on the estimated cell
+counts or on the typical-only SRAM views are marked as estimates and are
+replaced by the measured figures listed under Floorplan, Measured sizes.
+
+Data flow
+---------
+
+The ingress unit takes one update per cycle from the packet pipeline on the
+update link at the west edge. It registers the update, computes the latency as
+egress minus ingress time stamp, bins it into one of eight buckets, saturates it
+to 24 bits, and stamps the update with the time of day. Bits [1:0] of the
+signature select the bank, and the update is sent on the steering bus, which is
+pipelined through the channels between the banks. Flow control to each bank is
+by credits.
+
+In the bank, the update passes the input queue and reaches the pre-aggregation
+buffer, where a repeated flow is merged in its arrival cycle. The buffer drains
+aggregates one at a time into the read-modify-write pipeline, which merges them
+into a 2-way, 256-set store of 512 records a bank (2,048 in all). Records that
+leave the store go through the bank's export queue to the top's export arbiter,
+which writes them into the export FIFO. The FIFO sends each 384-bit record as
+two beats on the 256-bit AXI4-Stream at the east edge.
+
+The walker clears the store after a core reset, ages idle records at a
+programmed interval, and flushes the buffers and the store on request. The APB
+register file at the north edge runs on its own asynchronous clock and carries
+configuration to the core by handshake.
+
+Units
+-----
+
+The top holds these units.
+
+=========================  ====================================================
+unit                       function
+=========================  ====================================================
+``tcc_ingress``            skid-buffered input register, latency, bucket and
+                           saturation, time stamp, credit counters per bank,
+                           steering bus source
+steering channel pipeline  registers that carry the steering bus, the walk
+                           operations and the credits through the channels
+``tcc_walker``             store clear after reset, aging, flush
+``tcc_export_arb``         receive slots per bank, round robin, bank index and
+                           export time, one record every two cycles
+export channel pipeline    register that carries the export records of
+                           ``u_bank0``, the bank farthest from the arbiter
+``tcc_export_fifo``        256 records of 384 bits in ``u_fifo_lo``
+                           (fakeram7_256x256, bits 255:0) and ``u_fifo_hi``
+                           (fakeram_256x128, bits 383:256), output registers
+``tcc_regs``               APB register file in the ``apb_clk`` domain, with
+                           the core-side configuration and status register and
+                           the handshakes between the domains
+=========================  ====================================================
+
+Each bank holds these units, in data-flow order.
+
+=======================================  ======================================
+unit                                     function
+=======================================  ======================================
+input queue (``tcc_bank_inq``)           ``IQ_DEPTH`` = 8 updates in a head
+                                         register and a ring of 7, one credit
+                                         returned per update taken
+pre-aggregation buffer (``tcc_preagg``)  ``DEPTH`` entries (10 in the RTL, 4
+                                         to 12 allowed), fully associative on
+                                         the 62-bit key
+walk queue (``tcc_bank_walkq``)          ``WQ_DEPTH`` = 4 walk operations
+read-modify-write (``tcc_rmw``)          merge, allocation, eviction, walk
+                                         operations, same-set bypass
+store                                    ``u_tag0``, ``u_tag1`` (256x64) and
+                                         ``u_rec0a``, ``u_rec0b``, ``u_rec1a``,
+                                         ``u_rec1b`` (256x128), behind SRAM
+                                         wrappers
+export queue (``tcc_bank_expq``)         ``EQ_DEPTH`` = 4 records in a head
+                                         register and a ring of 3, waiting for
+                                         an export credit
+=======================================  ======================================
+
+The queue depths and credit counts are constants of ``tcc_pkg``. ``DEPTH`` is
+the only parameter of ``tcc_bank``.
+
+Formats
+-------
+
+The 64-bit signature is split as follows. The key is ``{tag, set}``, the
+signature without its bank bits.
+
+===============  =======================
+signature bits   field
+===============  =======================
+[1:0]            bank
+[9:2]            set
+[63:10]          tag (54 bits)
+===============  =======================
+
+The latency L is ``(upd_egress_ts - upd_ingress_ts) mod 2^32`` in ns, taken as
+unsigned at its full 32 bits. The bucket is chosen from the full value.
+
+======  =================================
+bucket  latency L (ns)
+======  =================================
+0       L < 256
+1       256 <= L < 1,024
+2       1,024 <= L < 4,096
+3       4,096 <= L < 16,384
+4       16,384 <= L < 65,536
+5       65,536 <= L < 262,144
+6       262,144 <= L < 1,048,576
+7       L >= 1,048,576
+======  =================================
+
+The peak-latency value of an update is ``min(L, 0xFFFFFF)``. It is saturated at
+the ingress before any maximum is taken. A latency of 0x01000005 therefore
+counts as 0xFFFFFF, not as 5.
+
+Time is 48 bits of ns and is compared modulo 2^48. Time a is before time b when
+``(b - a) mod 2^48`` lies in [1, 2^47). The time stamp of an update is the value
+of ``tod_ns`` sampled at the ``core_clk`` edge at which the update is accepted.
+
+The steering word is broadcast to all banks with one valid bit per bank.
+
+==========  ======  ==========================
+bits        width   field (bank port)
+==========  ======  ==========================
+[61:0]      62      key (``stb_key``)
+[64:62]     3       bucket (``stb_bucket``)
+[80:65]     16      bytes (``stb_bytes``)
+[88:81]     8       losses (``stb_losses``)
+[112:89]    24      saturated latency (``stb_latency``)
+[160:113]   48      time (``stb_time``)
+==========  ======  ==========================
+
+The time field is valid in every cycle. In a cycle in which a valid bit is set
+it is that update's stamp, and otherwise it is ``tod_ns`` as sampled two
+``core_clk`` edges before the edge that presents it at the bank's port. Stamps
+leave in acceptance order, so the time field never goes back behind a stamp
+already sent.
+
+An update accepted at edge E is held in the ingress head register, which
+carries the stamp with it. When its bank has a credit it is loaded into the
+steering register at edge E+1, passes the channel register at E+2 and is taken
+into the bank's input queue at E+3. Without a credit it waits in the head
+register, and the skid register behind it takes one more update.
+
+A buffer entry holds a valid bit, the key, the narrow counters of Counter
+ranges, the peak latency (24 bits), the last-seen time (48 bits), the time of
+its oldest undrained update (48 bits), a has-counts bit and its place in the
+order of least recent hits.
+
+The tag word of a way is 64 bits.
+
+=========  ========================================================
+bits       field
+=========  ========================================================
+[53:0]     tag
+[54]       valid
+[63:55]    age, bits [24:16] of the last-seen time of the drain that
+           last wrote the way (units of 65,536 ns)
+=========  ========================================================
+
+A clear operation writes both tag words as zero. An age or flush operation
+writes a tag word with the valid bit low into each way that it invalidates and
+leaves the other way alone. The bits of an invalid tag word other than the
+valid bit are unspecified, and nothing reads them.
+
+The store record of a way is 256 bits. Macro ``a`` of a way holds bits [127:0]
+and macro ``b`` holds bits [255:128].
+
+==================  ===========================================
+bits                field
+==================  ===========================================
+[12i+11:12i]        count of latency bucket i, i = 0 to 7 (12)
+[127:96]            packets (32)
+[167:128]           bytes (40)
+[183:168]           losses (16)
+[207:184]           peak latency (24)
+[255:208]           last-seen time (48)
+==================  ===========================================
+
+The export record is 384 bits. The signature is ``{key, bank index}`` and
+equals the signature of the flow's updates. The export time is ``tod_ns`` as
+sampled at the edge that loads the record into the FIFO's write register.
+
+==========  ======  ==================================
+bits        width   field
+==========  ======  ==================================
+[63:0]      64      signature
+[319:64]    256     store record
+[367:320]   48      export time
+[369:368]   2       reason
+[383:370]   14      zero
+==========  ======  ==================================
+
+Beat 1 carries record bits [255:0] with ``exp_tlast`` low. Beat 2 carries record
+bits [383:256] in ``exp_tdata[127:0]``, zeros in ``exp_tdata[255:128]``, and
+``exp_tlast`` high.
+
+=======  =========  ======================================  ========================
+reason   name       cause                                   way afterwards
+=======  =========  ======================================  ========================
+0        evicted    a drain misses in a set with both ways   holds the drained flow
+                    valid, and the older way is the victim
+1        aged       an age operation finds the way's         invalid
+                    last-seen time before the cutoff
+2        flushed    a flush operation finds the way valid    invalid
+3        counter    a drain merge leaves a store counter     valid, counters and peak
+                    at or past half range                    zero, tag and last-seen
+                                                             kept
+=======  =========  ======================================  ========================
+
+A counter export carries the merged record, with the counts of the drain that
+took the counter to half range. The way is then written back with its counters
+and peak at zero.
+
+The collector adds the records of one flow. For each flow, the sum of each
+counter over its exported records, plus what the block still holds, equals the
+sum over its accepted updates, and the peak is the maximum.
+
+The walker sends one of four operations to a bank, with a set and, for aging, a
+cutoff time.
+
+=======  ============  =================================  ====================
+code     operation     effect                             export room reserved
+=======  ============  =================================  ====================
+0        clear set     both tag words written as zero,    0
+                       with no read
+1        age set       valid ways older than the cutoff   2
+                       exported as aged and invalidated
+2        flush set     valid ways exported as flushed     2
+                       and invalidated
+3        drain buffer  every buffer entry with counts     1 for each drain
+                       drained
+=======  ============  =================================  ====================
+
+Pre-aggregation buffer
+----------------------
+
+A hit is compared, selected and merged in its arrival cycle. Each entry
+compares its key and computes its own sums beside the comparator. The adders
+thus run in parallel with the compare, and only the load enable depends on the
+match. An update hits an entry that is valid and holds its key, whether or not
+the entry still holds counts. A drained entry keeps its key, so a hit that
+looked only at entries with counts would let a flow take a second entry (see
+Decisions from the protocol models).
+
+The merge adds one to the update's bucket count and to packets, adds bytes and
+losses, takes the maximum of the peak, and sets last-seen to the update's stamp.
+An update that hits an entry without counts, or that allocates an entry, loads
+the entry's counters from the update alone and sets the oldest-undrained time to
+its stamp. The valid and has-counts bits of an entry are reset and never gated.
+The counters and peak are clocked only on a load or a drain, and the key,
+last-seen and oldest-undrained time only on a load.
+
+The order of least recent hits is kept as one bit for each pair of entries. An
+allocation counts as a hit, and a drain leaves the order unchanged.
+
+A drain moves an entry's key, counters, peak and last-seen time into the single
+drain register and clears the entry's counters and peak in place. The entry
+keeps its key and last-seen time with has-counts low. An update to the same flow
+in the drain cycle merges into the cleared entry and does not wait. The drain
+register is released at the edge that ends the drain's cycle 0 in the
+read-modify-write pipeline, and a new drain can be loaded at that same edge.
+
+At most one entry drains in a cycle, and only while the drain register is free.
+The causes are taken in this priority:
+
+1. a drain-buffer operation, for the entries that it marked, lowest index first,
+2. a miss that finds no free entry, which drains the least recently hit entry,
+3. a counter of the entry at or past half range, lowest index first,
+4. an oldest undrained update older than the residence limit R, that is,
+   ``(now - oldest) mod 2^48 >= R``.
+
+A miss takes the lowest-numbered entry that is invalid or has no counts. If
+there is none, it drains the least recently hit entry and puts the new flow in
+it in the same cycle. While the drain register is busy, or while a drain-buffer
+operation still has marked entries, such a miss stalls the input queue. A hit to
+an entry at or past three-quarter range stalls the input queue unless that
+entry drains in the same cycle. A blocked export path thus slows intake and
+loses no count.
+
+The residence check visits one entry per cycle in turn. It forms
+``now - oldest`` in one register stage and compares it with R in the next, so an
+expiry is seen up to ``DEPTH`` + 2 cycles after it occurs. A result for an entry
+that drained while its check was in flight is dropped.
+
+A drain-buffer operation acts when it reaches the head of the walk queue. In
+that cycle the buffer marks every valid entry that holds counts and is not
+draining in that cycle. The operation completes, leaves the walk queue and
+returns its walk credit once every marked entry has drained and the last drain
+that it caused, or one loaded in the marking cycle, has left the drain register
+into the pipeline. It never enters the pipeline and reserves no export room of
+its own. Counts that reach the buffer after the marking cycle are not covered.
+
+Read-modify-write pipeline
+--------------------------
+
+With single-port macros, an operation needs a read slot and a later write
+slot. The pipeline takes one operation (a drain or a clear, age or flush
+operation) every two cycles. An issue flop toggles in every cycle from reset,
+and operations issue only in the cycles in which it is set, so reads fall on one
+parity of cycle and writes on the other. An operation that misses its slot
+waits one cycle. The loop takes 4 cycles, within the 5 that the requirements
+allow. The cycles below are counted from the edge that issues the operation.
+
+=====  ================================================================
+cycle  stage
+=====  ================================================================
+0      operation register, set address to all six macros as a read (a
+       clear operation does not read)
+1      payload register loaded and drain register or walk-queue head
+       released at the starting edge, macro outputs through the bypass
+       into the 640-bit read register and the tag compare, captured at
+       the ending edge
+2      way choice, merge, store half-range check and age cutoff compare,
+       write register loaded at the ending edge
+3      macros written, first export record pushed into the export queue
+4      way 1 of an age or flush operation pushed into the export queue
+=====  ================================================================
+
+The macros change their outputs at every enabled edge. A write edge shows the
+old word at the written address and an idle edge gives an unknown value, so all
+read data is captured at the first edge after the read and nothing later looks
+at the macro outputs. The macros are disabled in cycles with no read or write.
+
+The operation one behind reads its set in the cycle before the one ahead writes.
+The write register therefore carries the set, the tag word, the record, a tag
+and a record write enable for each way, the restart flag and the export flags
+and reason. When the operation one behind reads the same set, every way that
+the operation ahead writes is taken from the write register into the read
+register and into the tag compare, in place of the macro output. This includes a
+tag word whose valid bit was cleared, and a record restarted by a counter
+export, which is bypassed with its counters and peak at zero. A flush or an
+age operation that clears both ways is thus seen by the next operation. An
+operation two behind reads after the write and needs no bypass. The bypass also
+covers a second drain of a flow whose first allocation has not yet been written.
+
+An operation issues only when the export queue has room for all the records that
+it can export (see Formats). A room counter starts at ``EQ_DEPTH``. A drain
+takes 1 at issue, an age or flush operation 2, and a clear operation none. A
+record sent from the export queue gives 1 back, and room that an operation
+reserved but did not use is given back after its cycle 3, so the pipeline sees
+it one cycle later. Nothing then stalls inside the pipeline.
+
+Drains go before walk operations, with one exception. A starvation count runs
+from 0 to ``WALK_STARVE_LIMIT`` = 4 and counts the drains that issue while a
+clear, age or flush operation waits at the head of the walk queue. At 4 no drain
+issues until that walk operation has its room and issues, and the count returns
+to 0 whenever a walk operation issues. The count never runs for a drain-buffer
+operation at the head, because that operation completes only through drains and
+holding them back would deadlock the bank (see Decisions from the protocol
+models). A clear operation needs no room and issues ahead of a drain that is
+waiting for room. A walk operation issues at once when no drain is waiting. A
+clear, age or flush operation therefore waits for at most four drains plus the
+time the export queue takes to free two places.
+
+The way is chosen in cycle 2. A drain takes the way that hits. Otherwise it
+takes an invalid way (way 0 first), and if both ways are valid, the victim is
+the way whose ``(now_age - age) mod 512`` is larger, with way 0 on a tie, where
+``now_age`` is bits [24:16] of the current time. The victim is exported as
+evicted and replaced. The choice is exact while both ways were written less than
+512 age units (33.5 ms) ago.
+
+A drain that hits adds the counters, takes the maximum of the peak, and copies
+the drain's last-seen time, and the age becomes bits [24:16] of that last-seen
+time. A drain that allocates writes its aggregate in the same way. If any store
+counter is then at or past half range, the merged record is exported with reason
+counter and the way is written back with counters and peak at zero and with
+tag, valid bit and last-seen time kept. A new record starts from a buffer
+aggregate, which is below store half range, so an allocation never exports with
+reason counter.
+
+An age operation exports each valid way whose last-seen time is before the
+cutoff, with reason aged, and writes that way's tag word with the valid bit low.
+A way that it does not age is not written. A flush operation does the same for
+each valid way with reason flushed. A clear operation writes both tag words as
+zero without a read but still takes a slot pair. Walk operations never write
+the record macros. When an age or flush operation exports both ways, way 0 is
+pushed in cycle 3 and way 1 in cycle 4, so way 0's record leaves first.
+
+Counter ranges
+--------------
+
+The buffer holds narrow counters and the store wide ones. Half range starts a
+drain from the buffer and a counter export from the store. Three-quarter range
+stalls a hit in the buffer unless the entry drains in the same cycle.
+
+==============  ========  ========  ==============  ======  ========  ===============
+counter         buffer    half      three-quarter   store   store     largest step
+                width     range     range           width   half      per update
+==============  ========  ========  ==============  ======  ========  ===============
+bucket count    10        512       768             12      2^11      1
+packets         12        2^11      3,072           32      2^31      1
+bytes           24        2^23      3 x 2^22        40      2^39      65,535
+losses          14        2^13      3 x 2^11        16      2^15      255
+==============  ========  ========  ==============  ======  ========  ===============
+
+No counter can wrap. A buffer counter takes an update only while it is below
+three-quarter range, or in the cycle its entry drains, when it merges into the
+cleared entry. One step is smaller than a quarter of the range, and a buffer
+counter therefore stays below full range (for example bytes reach at most
+12,582,911 + 65,535, below 2^24). Each store counter is below store half range
+before a merge, because a merge that reaches it exports the record and restarts
+the way, and a new record starts from a buffer aggregate, which is below store
+half range. A merge adds at most the buffer maximum, and store half range minus
+one plus the buffer maximum is below 2^width for each counter (for bucket
+counts 2,047 + 1,023 = 3,070 < 4,096). The peak saturates at 0xFFFFFF and
+last-seen is modular.
+
+Export path
+-----------
+
+The bank's export queue holds ``EQ_DEPTH`` = 4 records, the head in the
+register that drives the ``bex_*`` ports and three behind it in a ring. It sends
+the head when it holds an export credit, with ``bex_valid`` high for one cycle
+per record, and records can leave in consecutive cycles. The bank counts its
+credits in 2 bits. The arbiter holds ``ARB_SLOTS`` = 3 receive slots for each
+bank, as a queue with the oldest record first. It pulses ``bex_credit`` once per
+slot when it leaves reset and once for each slot freed later, and the bank
+starts with no credit. Banks with a stored record take turns round robin. A
+record that arrives while no bank has one stored goes straight on, with fixed
+priority among banks arriving in the same cycle. The arbiter puts the bank
+index into the signature and loads the record into the FIFO's write register,
+which samples ``tod_ns`` as the export time at that edge. The first beat of the
+record leaves no earlier than 3 edges later.
+
+The credit round trip is 5 cycles for banks 1 to 3 and 6 cycles for bank 0,
+whose export record passes a channel register on its way east while its credit
+does not. Three slots at one record every two cycles cover 6 cycles. The
+arbiter writes one record every two cycles into the FIFO in steady state, and
+while the output is stalled it can write one in each cycle until the FIFO is
+full.
+
+The FIFO macros are single-port. A record is read when the FIFO is not empty and
+fewer than two records are held in the read in flight, the landing register and
+the beat registers. Writes use the cycles with no read, so one record every two
+cycles is written and drained at the same time. The read data is taken only in
+the cycle after the read, into the beat registers when they are free and
+otherwise into a 384-bit landing register, because the macro outputs change at
+every later edge. ``exp_tready`` drives only clock-gate enables and the valid
+and last bits. While ``exp_tready`` stays low the FIFO fills first, then the
+arbiter's slots and the bank export queues, and then the pipelines stop
+issuing.
+
+Walker and aging
+----------------
+
+The walker sends each operation to all four banks in the same cycle, to each
+bank as soon as it holds a walk credit, and moves to the next set when all four
+have taken the current one. After a core reset it sends a clear operation for
+sets 0 to 255, waits until every walk credit has returned, and then ends
+STATUS.INIT_BUSY. At two cycles per operation in lockstep the clear takes 512
+cycles.
+
+When CTRL.AGE_EN is set and the core is configured, the first age operation goes
+out at once, and one more follows every WALK_INTERVAL core cycles (0 is taken as
+1), with the sets in increasing order and wrapping. An age operation also waits
+until the previous set has gone to every bank. The interval timer holds during
+the store clear, during a flush and while AGE_EN is low. A set that was partly
+sent when a flush started is finished after the flush. The cutoff is ``tod_ns``
+as sampled one edge before the walk-operation register loads, minus
+AGE_THRESHOLD, modulo 2^48. The walk period P is 256 x WALK_INTERVAL core cycles
+(61.8 us by default) when no credit holds it back.
+
+A write of 1 to FLUSH starts a flush unless the store clear or another flush is
+in progress, in which case it is ignored. STATUS.FLUSH_BUSY rises 2 core edges
+after the core serves the write. The walker sends a drain-buffer operation to
+every bank and waits until every walk credit has returned, so that each bank has
+passed its marked counts into the pipeline. It then sends flush operations for
+sets 0 to 255 as fast as the credits allow and waits again for every credit.
+STATUS.FLUSH_BUSY falls at that point, when all 256 flush operations have left
+every bank's walk queue. Records of the flush can then still be in the bank
+export queues, the arbiter or the FIFO. Aging pauses during a flush.
+
+A flush covers the counts that had reached a bank's buffer when that bank took
+the drain-buffer operation, together with every record valid in a set when its
+flush operation reaches it. Updates that were still in the steering pipeline or
+the input queue at that moment may stay in the buffer, or reach the store after
+their set was flushed, and stay there. The drains of marked entries reach the
+store ahead of the flush operations because drains go first and the starvation
+count is 0 when the first flush operation reaches the head of the walk queue.
+
+The age threshold must exceed R plus one walk period. Counts wait in a buffer
+for up to R before the store's last-seen time reflects them, and the walker
+reaches each set once per walk period. With the threshold above both, a flow
+that updates at least once per walk period is never aged while its counts wait
+in the buffer. The rule is the duty of software and is not checked by the
+hardware. The defaults (R = 100 us, P = 61.8 us, threshold 1 ms) meet it.
+
+Configuration and status crossing
+---------------------------------
+
+``tcc_regs`` holds the configuration registers in the ``apb_clk`` domain, and
+``tcc_regs_core`` holds the core's copy, STATUS, UPDATES and EXPORTS in the
+``core_clk`` domain. Two four-phase handshakes with a level request and a level
+acknowledge connect them, one for the configuration and one for core-register
+accesses. Each request and acknowledge crosses a three-flop ``tcc_sync``
+synchronizer, and so does the core-in-reset flag on its way to the APB side.
+
+The whole configuration is sent after any configuration write and after the
+APB side sees the core-in-reset flag fall. The data of the transfer is the
+configuration registers themselves. A transfer starts only while the
+acknowledge is low and never in the cycle of a configuration write, and a
+configuration write waits with ``apb_pready`` low while a transfer is in
+flight, so the core never sees a mix of two configurations. The core takes the
+values in the cycle it serves the request.
+
+A core-register access carries ``apb_paddr[3:2]``, ``apb_pwrite`` and
+``apb_pwdata[0]``. A read returns the value that the register held at the core
+edge that serves the request. The core's read-data register has no reset,
+because the APB side may still be sampling it when a core reset drops the
+acknowledge. Such an access takes about 9 ``apb_clk`` cycles, and accesses to
+APB-domain registers complete with no wait state.
+
+A core reset aborts a transfer in flight. The APB side drops its request when it
+sees the core-in-reset flag and waits for the acknowledge to fall. After its own
+reset the core serves a request only after it has seen that request low once,
+so a request raised before a core reset is never executed. Pending and new
+core-register accesses complete with ``apb_pslverr`` while the synchronized flag
+is set.
+
+The crossing needs ``core_clk`` to run at least about three times as fast as
+``apb_clk``, which the functional mode meets with a ratio of 10.6. The
+handshakes are relied on only in the functional mode. The register map is in
+the Sundsvall-TCC interface, Registers.
+
+Throughput
+----------
+
+============================================  ===========================
+traffic                                       bound
+============================================  ===========================
+every update to one flow                      one update a cycle,
+                                              1.06 G updates/s
+export stream                                 one record every two cycles,
+                                              530 M records/s
+new flows alone, store full                   about 0.53 G updates/s
+distinct flows to one bank, buffer full       one update every two cycles
+============================================  ===========================
+
+A hot flow is absorbed by the buffer, and the range rule sends the store at most
+one drain for 512 updates. Once the store is full each new flow evicts a record,
+and traffic of new flows is limited by the export stream. Distinct flows aimed
+at one bank each need a drain once the buffer is full, and the pipeline takes
+one operation every two cycles. The sustained workload of the testbench keeps
+within these bounds. It measures the hot phase as updates per microsecond (at
+least 1,060) and the flush of a full store as cycles per exported record (at
+most 2.0).
+
+Reset
+-----
+
+Both resets are active low and asynchronous at the pins. Each enters a
+three-flop ``tcc_sync`` synchronizer and is then pipelined to its loads, one
+register stage for each fan-out region. The bank receives ``core_rst_n`` as an
+ordinary synchronous input from the top and registers it once more. No register
+has an asynchronous reset, because no ASAP7 scan flip-flop has one. Only valid
+and control bits are reset, and data registers are not. Both clocks run during
+reset.
+
+===========================  ===========================  ==========================
+item                         core reset alone             APB reset alone
+===========================  ===========================  ==========================
+core units                   buffers, pipelines, queues,  keep running
+                             walker, export path and
+                             FIFO emptied, records in
+                             flight lost
+UPDATES, EXPORTS             zero                         keep counting
+configuration registers      core copies lost, the whole  defaults, sent to the core
+                             configuration is sent again  after the reset ends
+                             after the reset ends
+``upd_ready``                low until the store is       unchanged, updates keep
+                             cleared and the              flowing
+                             configuration received
+``exp_tvalid``               low, a record cut after its  unchanged
+                             first beat is not finished
+APB                          core-register accesses end   ``apb_pready`` low
+                             with ``apb_pslverr``
+===========================  ===========================  ==========================
+
+The reset edges are counted in ``core_clk`` edges after ``core_rst_n`` changes
+at the pin, and they are the same for its fall and its rise.
+
+======  ===================================================================
+edge    register that changes
+======  ===================================================================
+1 to 3  synchronizer
+4       the bank port register (``core_rst_n`` at each bank's pin) and the
+        top's first reset stage
+5       the reset register inside each bank, so the banks enter and leave
+        reset here
+6       the reset registers of the top's units (ingress, walker, export
+        path, core side of the register file, channel registers), which
+        also form the core-in-reset flag
+7       first edge at which the top's units are reset, ``upd_ready`` and
+        ``exp_tvalid`` low from here
+======  ===================================================================
+
+Every count that the core holds is lost, including those of updates accepted at
+or before edge 7 of the fall. The top's units leave reset one edge after the banks, and a
+bank ignores ``stb_valid``, ``walk_valid`` and ``bex_credit`` while its own
+reset register is low, which includes the first cycle in which ``core_rst_n`` is
+high at its pin. The top sends its ``ARB_SLOTS`` export credits to a bank only
+after the bank is out of reset. After the rise, the APB side sees the
+core-in-reset flag fall about 6 core and 3 to 4 APB cycles later, and
+core-register accesses complete with ``apb_pslverr`` until then. ``upd_ready``
+rises 526 core cycles after the rise when the APB side is idle, because the
+store clear of 512 cycles dominates. The APB logic enters and leaves reset 4
+``apb_clk`` edges after ``apb_rst_n`` changes at its pin.
+
+Each reset must be held low for the longer of 5 ``apb_clk`` cycles and 64
+``core_clk`` cycles, which is 60.4 ns at the nominal periods, with both clocks
+running. The terms come from what each reset must clear.
+
+=====  ========================================================  ===============
+reset  must clear                                                length
+=====  ========================================================  ===============
+core   every core register, which sees the synchronized reset    2 core
+       for as many cycles as the pin is low, after the
+       synchronizer has captured it
+core   the core-in-reset flag, which is high for as long as the  2 APB
+       pin is low and must be seen by the APB side through its
+       synchronizer
+APB    the configuration request, dropped at the first reset     4 core + 4 APB
+       edge, seen low by the core after 3 edges, the             (43.8 ns)
+       acknowledge dropped at the 4th and brought back
+       through the synchronizer in 3 APB edges plus one for
+       the phase
+=====  ========================================================  ===============
+
+If the APB side missed the flag it would not send the configuration again, and
+the core would never raise ``upd_ready``. If the APB logic left reset before the
+acknowledge of a transfer cut off by the reset had come back through the
+synchronizer, that acknowledge could end the next transfer before the core had
+taken it. The 5 APB cycles cover both terms. The latency of
+the core reset is 7 edges, but its length needs only a captured cycle, and 64
+cycles keep a wide margin so that the rule holds when the reset pipeline or the
+channels gain a stage. The testbench applies each reset at this length, alone
+and together.
+
+Clocking and test
+-----------------
+
+Each level has one ``core_clk`` tree. The bank's tree is built inside the
+partition, and the macros' clock pins are on the register tree, with no separate
+macro tree. ``core_clk`` enters at the south edge of the top. The top's tree
+drives the banks' clock pins early by the banks' insertion delay, so that the
+registers on both sides of a bank boundary see the clock within 30 ps of each
+other in flat timing. ``apb_clk`` enters at the north edge and clocks only
+``tcc_regs`` and its synchronizers in the east strip. The two clocks are
+asynchronous in both modes.
+
+=======  =========  ==========  ========  =====  ==================================
+mode     clock      period      setup     hold   notes
+                                unc.      unc.
+=======  =========  ==========  ========  =====  ==================================
+func     core_clk   943 ps      30 ps     8 ps
+func     apb_clk    10 ns       300 ps    8 ps   asynchronous to core_clk
+shift    core_clk   10 ns       30 ps     8 ps   ``scan_en``, ``test_mode`` high
+shift    apb_clk    10 ns       300 ps    8 ps   ``scan_en``, ``test_mode`` high
+=======  =========  ==========  ========  =====  ==================================
+
+All ports are driven by ``BUFx4_ASAP7_75t_L`` and loaded with 5 fF.
+
+=====================  =====  ================================  ===============
+ports                  edge   budget in func                    budget in shift
+=====================  =====  ================================  ===============
+update link            west   380 ps in and out                 4.0 ns
+``tod_ns``             north  420 ps in                         4.0 ns
+export stream          east   470 ps in and out                 4.0 ns
+APB                    north  4.0 ns in and out (``apb_clk``)   4.0 ns
+scan                   south  30% of the period (283 ps)        4.0 ns
+=====================  =====  ================================  ===============
+
+The bank's ports are registered at both ends. The top carries them through the
+channels with at most 300 um of M6 or M7 wire in one cycle. At the bank's own
+level, 410 ps is given to the outside as input delay and 390 ps as output delay
+in the functional mode, as measured on the placed top (run record "tcc_top: port
+budgets of the bank"), and the path from a pin to its first register or from the
+last register to a pin must fit in the rest. The raw reset pins enter only the
+first flop of their synchronizer and are excluded from timing for that reason.
+Data that crosses between the clocks with a handshake is held from the request
+to the acknowledge, and its paths are limited to one ``core_clk`` period so that
+it has settled before the synchronized request is seen.
+
+Clock gates are the kit's ICG cells behind a wrapper. They gate the data of
+buffer entries, pipeline data stages and register-file groups, and their test
+enable is tied to ``test_mode``. Valid and control bits are not gated, and they
+are the only registers with a reset. No gated register has a reset, so no gate
+needs the reset in its enable, and a reset in mid-traffic reaches every register
+that has one. The data left in gated registers is never used until a valid bit
+is set again.
+
+Full scan uses swapped scan flip-flops stitched in placement order. A chain
+never mixes clock domains. The 40 chains come to ``scan_in`` and ``scan_out`` at
+the top's south edge, and the scan ports are declared in the RTL of both levels.
+
+==========================  ===================================
+``scan_in`` / ``scan_out``  chains
+==========================  ===================================
+[8b+7:8b], b = 0 to 3       the 8 chains of ``u_bank<b>``
+[38:32]                     7 top chains on ``core_clk``
+[39]                        1 chain on ``apb_clk``
+==========================  ===================================
+
+SLVT cells are at most 25% of the cells at each level, and LVT is unrestricted.
+
+Floorplan
+---------
+
+Utilization
+~~~~~~~~~~~
+
+Utilization is the standard-cell area after detailed placement of the scan
+netlist, with taps, ties and placement buffers counted and clock tree, fill and
+decap cells left out, over the core area less the macro footprints. The
+project's own script measures it on the placed database. The sign-off figure
+counts the macros over the whole core and is much higher for the same bank
+(about 78% at the estimate). A bank is at 53% at RTL freeze. Hold buffers on the
+macro inputs (about 700 a bank) and the clock tree come later into the same
+channels and are counted in the channel budget.
+
+Bank outline
+~~~~~~~~~~~~
+
+The six macros of a bank take 7,022 um2 (four 256x128 of 16.72 x 84 um and two
+256x64 of 16.72 x 42 um). With the estimated 24,000 cells at about 0.13 um2, the
+cell area is 3,120 um2 (estimate), and the bank core is
+
+  7,022 + 3,120 / 0.53 = 12,909 um2, rounded up to about 13,000 um2 (estimate).
+
+The width is set by three macro columns of 16.72 um and two channels of about
+12 um, which gives 74 um. The height follows from the area, 13,000 / 74 = 176 um
+(estimate). The record stacks are 168 um high, which leaves room for the
+second revision's north strip. Sizes are rounded up to whole sites (0.054 um)
+and rows (0.27 um), and the outline is set again from the measured area at the
+trial floorplan and frozen at RTL freeze.
+
+Inside the bank the record macros form two columns. Way 0 (``u_rec0a``,
+``u_rec0b``) stands along the west edge with its pins facing east, and way 1
+along the east edge with its pins facing west. The tag macros are stacked in a
+third column between them, ``u_tag0`` facing west and ``u_tag1`` facing east, so
+that each way's tag and record pins face the same channel of about 12 um. The
+tag column stands 20 to 30 um above the south edge, so that both channels meet
+below it, where the export queue sits. The floorplan puts its foot 28 um up,
+because the write registers feed both ways' macros and their nets pass under the
+column, and the floorplan check holds it between 20 and 30 um. The buffer and
+input queue sit in the north part next to the input pins, and the merge logic
+between the columns. The macros have their signal pins on the west side. A macro
+whose pins face east is mirrored about its vertical axis. No macro is rotated,
+because the M4 supply straps of the macros must cross the bank's M5 straps. No
+macro enters the north strip that the second revision removes.
+
+Top outline
+~~~~~~~~~~~
+
+The top is one row of the four banks, west to east, between a west strip and an
+east strip, with the banks' south edges aligned. This follows the data flow,
+with updates entering west and exports leaving east, and it is the arrangement
+in which a north strip taken from each bank costs the top the same depth.
+
+==========================  ===================================  ==================
+region                      contents                             size (estimate)
+==========================  ===================================  ==================
+west strip                  ingress, credit counters             14 um wide
+banks                       four ``tcc_bank``, south edges       74 x 176 um each
+                            aligned
+channels                    channel pipeline registers,          10 um, at most 12
+                            repeaters                            (four channels)
+east strip                  arbiter, FIFO macros, export output  44 um wide
+                            registers along the east edge,
+                            walker and register file near the
+                            north pins
+north and south margins     pin access, drops to bank pins       8 um each
+==========================  ===================================  ==================
+
+The width is 14 + 4 x 74 + 4 x 10 + 44 = 394 um and the height 176 + 2 x 8 = 192
+um, a ratio of 2.05 (estimate). The FIFO macros stand in one column in the east
+strip (33.25 and 16.72 um wide, 84 um high each) with their pins facing west,
+toward the arbiter. Their column also stays out of the top's north strip. Buses
+that would run farther than 300 um in one cycle get a register stage in a
+channel on the way. One stage of registers stands in the channel between
+``u_bank1`` and ``u_bank2``. It carries the steering bus (165 bits), the walk
+bus with the residence limit (94 bits) and the input and walk credits of every
+bank, so that all four banks see them with the same delay, and the export record
+of ``u_bank0``, the bank farthest from the arbiter. The credit loop from the
+ingress to a bank's input queue and back must not exceed ``IQ_DEPTH`` = 8
+cycles, so that one bank can take an update every cycle. The widest cut, at the
+east strip, carries about 1,400 wires against about 3,000 M6 tracks over the
+height (estimate).
+
+Layers, pins and power
+~~~~~~~~~~~~~~~~~~~~~~
+
+The banks route on M1 to M5 and the top on M1 to M7. The steering and export
+buses run over the banks on M6 and M7, which the banks leave free. M8 and M9
+carry power. The banks have rails on M1 and M2, straps on M3 and M5, and M5
+supply pins, which the top reaches from M8 and M9 by via stacks. The top's own
+cells are fed by M5 straps. The static IR drop of 3% per rail is split as 2.0%
+for the top (bumps to bank pins and top cells) and 1.0% inside a bank. The
+macros take 16 mW in each bank and 9 mW in the top at full rate.
+
+=========  ====================================  ======================================
+level      edge                                  pins
+=========  ====================================  ======================================
+top        west                                  update link
+top        east                                  export stream
+top        north                                 ``tod_ns``, APB
+top        south                                 ``core_clk``, ``core_rst_n``, scan
+bank       north                                 steering, configuration, walk
+                                                 operations, input and walk credits
+bank       south                                 export records, export credits,
+                                                 ``core_clk``, ``core_rst_n``, scan
+=========  ====================================  ======================================
+
+Bank pins are on M5. The top's west and east pins are placed below the line
+that the second revision's north edge takes, so that they stay exactly in place
+together with the south pins of both levels.
+
+Second revision
+~~~~~~~~~~~~~~~
+
+The second revision is built from the same netlist. Each bank gives up a strip
+of depth d along its north edge, deep enough to raise its utilization from 53%
+to 56%, and the top loses the same depth. With W the bank width and F the free
+area (core less macros),
+
+  d x W = F x (1 - 53/56),
+
+rounded up to a whole row. At the estimated outline F is 13,024 - 7,022 =
+6,002 um2, so d x 74 = 321.5 um2, d = 4.35 um, which rounds up to 17 rows
+(4.59 um, estimate). The north pins of the top and of each bank move south by d
+in the same order, and the west, east and south pins do not move. Clocks,
+constraints and targets are those of the first revision. A script compares the
+kept pins of the two revisions.
+
+Measured sizes
+~~~~~~~~~~~~~~
+
+The estimates above are replaced by these measurements after the first
+placement. The bank is placed again at ``DEPTH`` = 10, and its figures are
+entered from that placement.
+
+=====================================  ======================  ========
+quantity                               estimate                measured
+=====================================  ======================  ========
+bank cells                             24,000                  pending
+bank cell area                         3,120 um2               pending
+``DEPTH``                              8                       10 (RTL)
+bank outline                           74 x 176 um             pending
+bank utilization (own figure)          53%                     pending
+bank utilization (sign-off figure)     78%                     pending
+second revision strip depth d          17 rows, 4.59 um        pending
+second revision bank utilization       56%                     pending
+top cells (own logic)                  15,000                  pending
+top outline                            394 x 192 um            pending
+bank clock insertion delay                                     pending
+channel stages of each bus             1 (RTL)                 pending
+scan chain lengths                                             pending
+SLVT share, bank and top               at most 25%             pending
+=====================================  ======================  ========
+
+Decisions from the protocol models
+----------------------------------
+
+The bank's protocol was model-checked in Murphi before its RTL was written, at
+the smallest size at which requests collide. One model holds the messages
+between the units of a bank, and the other steps the read-modify-write pipeline
+one clock edge at a time with all its tables. Both check ownership (one buffer
+entry and one valid store record per flow), data (for every flow, the counts
+sent less the counts exported equal the counts held), order and progress. A
+message that its receiver does not expect, a read of an undefined value and a
+deadlock are errors. They are run by ``make model`` outside CI, and each
+counterexample below is kept as a faulty variant of its model, which
+``make model-faults`` runs and which must fail.
+
+==========================  ================================  ================================
+item                        bank messages                     read-modify-write pipeline
+==========================  ================================  ================================
+further checks              store cleared before the first    every write-back and its
+                            update, flush order, at most 4    records equal the operation
+                            drains while a clear, age or      applied alone in issue order,
+                            flush operation waits, no item    no read and write in one cycle,
+                            sent without room or credit,      no capture of an idle or written
+                            the bank can always drain         macro output, export room never
+                                                              exceeded
+flows                       3                                 3, all in one set
+buffer entries              2 (8 in the design)               none, drains arrive freely
+store                       2 ways, 1 set                     2 ways, 2 sets (one sees walk
+                                                              operations only)
+input, walk, export queues  1, 2, 2                           export queue 4
+receive slots at the top    1                                 none, the queue sends at any rate
+half ranges                 buffer stall 1, store 2           store 3, drains of 1 or 2 counts
+starvation limit            4                                 4
+states                      1,658,307                         838,525
+rules fired                 6,883,434                         2,459,834
+run time (4 threads)        40 s                              25 s
+==========================  ================================  ================================
+
+About half of each run proves the progress property. The faulty variants take
+about 3 minutes together with their builds.
+
+The bank model leaves out the pipeline's timing (each operation is one step),
+the arbiter's round robin, the FIFO and the two beats of the stream, every
+record field but the packet count, and resets after the start. It has no time,
+so residence and half-range drains, aging, the victim choice and the least
+recently hit entry are free choices. An input queue of 2 entries raised the run
+to about 200 s and was left out. The pipeline model leaves out the buffer and
+the walker, the drain-buffer operation, ages, every record field but the packet
+count, flows in set 0 and resets after the start. It takes the macro output
+after a write edge as unknown rather than as the old word, which is enough
+because no correct capture reads it.
+
+The counterexamples, the rules they led to, and the testbench runs that cover
+them are listed below. The runs are named by their ``test`` plusarg, and every
+one passes on the current RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 34 28
+
+   * - counterexample
+     - rule
+     - testbench run
+   * - A flush of a set with flows A and B in its two ways is followed one
+       operation later by a drain of B. A bypass of one way replaces only way
+       0, so B's stale way 1 comes from the macro and the drain merges into the
+       record that the flush has just exported.
+     - The write register carries each way's tag word, record and write
+       enable, and every way that the operation ahead writes is bypassed
+       (Read-modify-write pipeline).
+     - ``flush_race``, directed: the drains of one flow are swept cycle by
+       cycle across the flush of its set, and its counts must be exported
+       exactly once.
+   * - The macros start with valid tags, and a drain follows the last clear
+       operation at the next issue slot. With a bypass of one way it reads an
+       old tag in way 1 and hits a record from before the reset.
+     - The clear operation's tag words go through the same bypass of both
+       ways.
+     - ``reset_both``, directed: every set of every bank is looked up once
+       after the store clear from a random start state, and no record may
+       leave. ``pipeline`` repeats the lookups from the default start state.
+   * - A flush or age operation waits while a drain takes every issue slot,
+       and in the bank model an age operation never finds two free places
+       while drains take each one that frees.
+     - At most 4 drains pass a waiting clear, age or flush operation
+       (Read-modify-write pipeline).
+     - ``saturate``, directed: an idle record must be aged, and a flush must
+       finish, within a bound while new flows keep every export queue full.
+   * - The starvation count also ran for the drain-buffer operation. After 4
+       drains the operation marks an entry, drains are held behind an
+       operation that never enters the pipeline, and the bank deadlocks.
+     - The count runs only for a clear, age or flush operation at the head of
+       the walk queue, never for the drain-buffer operation.
+     - ``saturate`` and ``flush_race``, by their traffic: their flushes under
+       drain load would not finish.
+   * - A count is drained into the drain register just before the bank takes
+       the drain-buffer operation, which then finds no entry with counts. A
+       flush operation that issued ahead of that drain would leave the count
+       in the store after the flush.
+     - The drain-buffer operation completes only when its drains have left
+       the drain register, drains go ahead of walk operations, and the
+       coverage rule of a flush is stated in Walker and aging.
+     - ``flush_race`` and the closing flush of every run, by their traffic.
+   * - Two entries are drained and keep their keys without counts. If a hit
+       matched only entries with counts, the next update of one flow would
+       take a free entry, and two entries would hold that flow.
+     - A hit matches every valid entry by key, with or without counts
+       (Pre-aggregation buffer).
+     - ``workload`` and ``counter``, by their traffic: hot flows are hit again
+       right after each drain, and two entries of one flow would both take
+       the hit and count it twice.
+   * - An operation issued in any cycle lets a drain issued three cycles after
+       a clear operation read on the edge at which the clear operation writes.
+     - Operations issue only on one parity of cycle, set by a flop that
+       toggles from reset.
+     - ``pipeline``, by its back-to-back operations on neighbouring sets.
+   * - A drain that takes its read data one cycle late finds it unknown,
+       because the next edge was a write of the operation ahead or an idle
+       edge.
+     - Read data is captured at the first edge after the read, with the
+       bypass in front of that register.
+     - ``pipeline``, by its traffic, and every run, since an unknown record
+       would reach the export stream.
+
+Three counterexamples have a directed testbench run: the flush followed by a
+drain (``flush_race``), the clear followed by the first lookups (``reset_both``
+and ``pipeline``) and the starved walk operation (``saturate``). The other five
+are covered only by the traffic of the runs named. The deadlock on the
+drain-buffer operation and a flush operation ahead of a drain would show as a
+flush that does not finish or a count left after the closing flush, and no run
+places a drain at the exact cycle of the model's trace. The two entries of one
+flow, the issue on either parity and the late capture would each corrupt
+counts or data in ordinary traffic. The exact timing of the second
+counterexample cannot occur in the RTL, because ``upd_ready`` rises only after
+every clear operation has left the walk queues, and an update then needs many
+more cycles to become a drain.
+
+The models also fixed these points:
+
+- The walker takes a drain-buffer or flush pass as done only when all of its
+  walk credits have returned. Aging is paused, so no other operation is
+  outstanding.
+- A clear operation writes both tag words without a read. An age operation
+  writes only the ways that it ages. The model has a flush operation write both
+  tag words with the valid bit low, while the RTL writes only the valid ways
+  that it exports, which leaves the same store.
+- A drain carries less than the store's half range, so an allocation never
+  exports a record with reason counter, which the models assert.
+- Export room is taken from the registered queue count and the reservations,
+  so room given back at write-back is seen one cycle later.
+
+RTL freeze
+----------
+
+RTL freeze has not been declared. At freeze, ``DEPTH`` is fixed from the first
+synthesis, the outlines of both levels are set from the measured area and join
+the sign-off limits, and coverage is collected from then on.
