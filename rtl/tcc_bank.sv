@@ -1,7 +1,7 @@
 module tcc_bank
   import tcc_pkg::*;
 #(
-  parameter int DEPTH = 8
+  parameter int DEPTH = 10
 ) (
   input  logic core_clk,
   input  logic core_rst_n,
@@ -24,9 +24,14 @@ module tcc_bank
   output logic [REC_W-1:0] bex_record,
   output logic [REASON_W-1:0] bex_reason,
   input  logic bex_credit,
+  // scan_en and scan_in are connected when the chains are stitched
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic scan_en,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic test_mode,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [BANK_SCAN_CHAINS-1:0] scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [BANK_SCAN_CHAINS-1:0] scan_out
 );
 

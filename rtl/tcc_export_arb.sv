@@ -23,24 +23,23 @@ module tcc_export_arb
   logic [SLOT_W-1:0]    slot [NUM_BANKS][ARB_SLOTS];
   logic [COUNT_W-1:0]   count_q [NUM_BANKS];
   logic [COUNT_W-1:0]   pending_q [NUM_BANKS];
-  logic [COUNT_W-1:0]   write_index [NUM_BANKS];
-  logic [SLOT_W-1:0]    head [NUM_BANKS];
-  logic [NUM_BANKS-1:0] has_record;
-  logic [NUM_BANKS-1:0] grant;
+  logic [NUM_BANKS-1:0] stored_idle;
+  logic [NUM_BANKS-1:0] stored_load;
+  logic [NUM_BANKS-1:0] arrival;
+  logic [NUM_BANKS-1:0] grant_idle;
+  logic [NUM_BANKS-1:0] grant_next;
   logic [NUM_BANKS-1:0] pop;
   logic [NUM_BANKS-1:0] send_credit;
-  logic [1:0]           last_q;
-  logic [1:0]           grant_index;
+  logic [NUM_BANKS-1:0] select_q;
+  logic [1:0]           select_index_q;
   logic                 out_free;
-  logic                 pick;
+  logic                 load;
   logic [SLOT_W-1:0]    picked;
   logic [OUT_W-1:0]     out_q;
   logic                 out_clk;
 
   // receive slots, a shift queue per bank with its oldest record in slot 0
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_bank
-    assign write_index[b] = count_q[b] - COUNT_W'(pop[b]);
-
     for (genvar s = 0; s < ARB_SLOTS; s++) begin : g_slot
       logic              shift;
       logic              write;
@@ -48,15 +47,16 @@ module tcc_export_arb
       logic [SLOT_W-1:0] data_d;
       logic [SLOT_W-1:0] data_q;
 
+      // a slot below the last filled one can only shift, so the count alone selects its data
       if (s < ARB_SLOTS - 1) begin : g_shift
         assign shift = pop[b] & (count_q[b] > COUNT_W'(s + 1));
-        assign data_d = shift ? slot[b][s+1] : {bex_reason[b], bex_record[b], bex_key[b]};
+        assign data_d = (count_q[b] > COUNT_W'(s + 1)) ? slot[b][s+1] : {bex_reason[b], bex_record[b], bex_key[b]};
       end else begin : g_last
         assign shift = 1'b0;
         assign data_d = {bex_reason[b], bex_record[b], bex_key[b]};
       end
 
-      assign write = bex_valid[b] & (write_index[b] == COUNT_W'(s));
+      assign write = bex_valid[b] & (pop[b] ? (count_q[b] == COUNT_W'(s + 1)) : (count_q[b] == COUNT_W'(s)));
 
       tcc_clock_gate u_slot_cg (
         .clk        (clk),
@@ -72,9 +72,10 @@ module tcc_export_arb
       assign slot[b][s] = data_q;
     end
 
-    assign head[b] = slot[b][0];
-    assign has_record[b] = count_q[b] != '0;
-    assign pop[b] = grant[b] & pick;
+    // banks holding a record after this cycle, without and with the load of the granted one
+    assign stored_idle[b] = count_q[b] != '0;
+    assign stored_load[b] = count_q[b] > COUNT_W'(select_q[b]);
+    assign pop[b] = select_q[b] & out_free;
     assign send_credit[b] = (pending_q[b] != '0) | pop[b];
 
     always_ff @(posedge clk) begin
@@ -90,44 +91,83 @@ module tcc_export_arb
     end
   end
 
-  // round robin, starting after the last bank served
+  // the grant is registered one-hot a cycle ahead of its load, so the wide
+  // record select starts at a register
+  assign out_free = ~fifo_valid | fifo_take;
+  assign load = (select_q != '0) & out_free;
+
+  // banks with a stored record take turns, and an arriving record wins only
+  // when none is stored (fixed priority), which keeps the bank inputs off the
+  // round robin and the credit round trip within three slots
+  assign arrival = bex_valid & ~(bex_valid - 1'b1);
+
+  function automatic logic [NUM_BANKS-1:0] first_after(input logic [NUM_BANKS-1:0] request, input int last);
+    first_after = '0;
+    for (int k = NUM_BANKS; k >= 1; k--) begin
+      if (request[(last + k) % NUM_BANKS]) begin
+        first_after = '0;
+        first_after[(last + k) % NUM_BANKS] = 1'b1;
+      end
+    end
+  endfunction
+
+  function automatic logic [1:0] index_of(input logic [NUM_BANKS-1:1] grant);
+    index_of = {grant[3] | grant[2], grant[3] | grant[1]};
+  endfunction
+
   always_comb begin
-    grant = '0;
-    grant_index = last_q;
-    for (int k = 1; k <= NUM_BANKS; k++) begin
-      if (grant == '0 && has_record[2'(last_q + 2'(k))]) begin
-        grant[2'(last_q + 2'(k))] = 1'b1;
-        grant_index = 2'(last_q + 2'(k));
+    grant_idle = arrival;
+    grant_next = arrival;
+    for (int last = 0; last < NUM_BANKS; last++) begin
+      if (select_index_q == 2'(last)) begin
+        if (stored_idle != '0) begin
+          grant_idle = first_after(stored_idle, last);
+        end
+        if (stored_load != '0) begin
+          grant_next = first_after(stored_load, last);
+        end
       end
     end
   end
 
-  assign picked = head[grant_index];
-
-  assign out_free = ~fifo_valid | fifo_take;
-  assign pick = out_free & (has_record != '0);
-
   always_ff @(posedge clk) begin
     if (rst) begin
-      last_q <= '0;
+      select_q <= '0;
+      select_index_q <= '0;
       fifo_valid <= 1'b0;
     end else begin
-      if (pick)
-        last_q <= grant_index;
-      fifo_valid <= pick | (fifo_valid & ~fifo_take);
+      if (select_q == '0) begin
+        select_q <= grant_idle;
+        if ((stored_idle != '0) || (bex_valid != '0)) begin
+          select_index_q <= index_of(grant_idle[NUM_BANKS-1:1]);
+        end
+      end else if (out_free) begin
+        select_q <= grant_next;
+        if ((stored_load != '0) || (bex_valid != '0)) begin
+          select_index_q <= index_of(grant_next[NUM_BANKS-1:1]);
+        end
+      end
+      fifo_valid <= load | (fifo_valid & ~fifo_take);
+    end
+  end
+
+  always_comb begin
+    picked = '0;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      picked = picked | (slot[b][0] & {SLOT_W{select_q[b]}});
     end
   end
 
   // fifo write register, export time taken on the loading edge
   tcc_clock_gate u_out_cg (
     .clk        (clk),
-    .enable     (pick),
+    .enable     (load),
     .test_enable(test_mode),
     .gated_clk  (out_clk)
   );
 
   always_ff @(posedge out_clk) begin
-    out_q <= {picked[SLOT_W-1 -: REASON_W], tod_ns, picked[KEY_W +: REC_W], picked[KEY_W-1:0], grant_index};
+    out_q <= {picked[SLOT_W-1 -: REASON_W], tod_ns, picked[KEY_W +: REC_W], picked[KEY_W-1:0], select_index_q};
   end
 
   assign fifo_data = {{(EXP_W - OUT_W){1'b0}}, out_q};

@@ -3,6 +3,7 @@ module tcc_export_fifo
 (
   input  logic             clk,
   input  logic             rst,
+  input  logic             rst_next,
   input  logic             test_mode,
   input  logic             in_valid,
   input  logic [EXP_W-1:0] in_data,
@@ -22,6 +23,8 @@ module tcc_export_fifo
   logic [7:0]         wr_ptr_q;
   logic [7:0]         rd_ptr_q;
   logic [COUNT_W-1:0] count_q;
+  logic               empty_q;
+  logic               full_q;
   logic [1:0]         held_q;
   logic               read_now;
   logic               write_now;
@@ -46,8 +49,8 @@ module tcc_export_fifo
   logic               data_clk;
 
   // macro schedule: a read whenever an output place is free, writes in the other cycles
-  assign read_now = (count_q != '0) & (held_q != 2'd2);
-  assign write_now = in_valid & ~read_now & (count_q != COUNT_W'(DEPTH));
+  assign read_now = ~empty_q & (held_q != 2'd2);
+  assign write_now = in_valid & ~read_now & ~full_q;
   assign in_take = write_now;
   assign ram_ce = read_now | write_now;
   assign ram_addr = read_now ? rd_ptr_q : wr_ptr_q;
@@ -79,6 +82,8 @@ module tcc_export_fifo
       wr_ptr_q <= '0;
       rd_ptr_q <= '0;
       count_q <= '0;
+      empty_q <= 1'b1;
+      full_q <= 1'b0;
       held_q <= '0;
       rdata_valid_q <= 1'b0;
     end else begin
@@ -86,7 +91,15 @@ module tcc_export_fifo
         wr_ptr_q <= wr_ptr_q + 1'b1;
       if (read_now)
         rd_ptr_q <= rd_ptr_q + 1'b1;
-      count_q <= count_q + COUNT_W'(write_now) - COUNT_W'(read_now);
+      if (write_now) begin
+        count_q <= count_q + 1'b1;
+        empty_q <= 1'b0;
+        full_q <= (count_q == COUNT_W'(DEPTH - 1));
+      end else if (read_now) begin
+        count_q <= count_q - 1'b1;
+        empty_q <= (count_q == COUNT_W'(1));
+        full_q <= 1'b0;
+      end
       held_q <= held_q + 2'(read_now) - 2'(record_sent);
       rdata_valid_q <= read_now;
     end
@@ -107,7 +120,10 @@ module tcc_export_fifo
       exp_tlast <= 1'b0;
     end else begin
       land_valid_q <= land_load | (land_valid_q & ~load_first);
-      if (load_first) begin
+      if (rst_next) begin
+        exp_tvalid <= 1'b0;
+        exp_tlast <= 1'b0;
+      end else if (load_first) begin
         exp_tvalid <= 1'b1;
         exp_tlast <= 1'b0;
       end else if (load_second) begin

@@ -3,6 +3,7 @@ module tcc_ingress
 (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 rst_next,
   input  logic                 test_mode,
   input  logic                 enable,
   input  logic                 upd_valid,
@@ -82,7 +83,7 @@ module tcc_ingress
       skid_valid_q <= 1'b0;
       accepted <= 1'b0;
     end else begin
-      ready_q <= enable & ~skid_valid_d;
+      ready_q <= enable & ~skid_valid_d & ~rst_next;
       head_valid_q <= head_valid_d;
       skid_valid_q <= skid_valid_d;
       accepted <= accept;

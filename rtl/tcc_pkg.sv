@@ -1,3 +1,5 @@
+// each level uses its own part of the package
+/* verilator lint_off UNUSEDPARAM */
 package tcc_pkg;
 
   // update link and steering
@@ -138,3 +140,4 @@ package tcc_pkg;
   } bank_export_t;
 
 endpackage
+/* verilator lint_on UNUSEDPARAM */

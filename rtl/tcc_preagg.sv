@@ -56,6 +56,7 @@ module tcc_preagg
   logic steady_any;
   logic evict;
   logic [DEPTH-1:0] drain_sel;
+  logic [DEPTH-1:0] drain_steady;
   logic drain_load;
   logic stall_full;
   bank_drain_t drain_data;
@@ -66,14 +67,28 @@ module tcc_preagg
   logic [INDEX_W-1:0] scan_index;
   logic scan_counted;
   logic [TIME_W-1:0] scan_oldest;
+  logic [TIME_W-1:0] scan_age;
+  logic [INDEX_W-1:0] age_index;
+  logic age_counted;
+  logic age_high;
+  logic [31:0] age_low;
   logic [INDEX_W-1:0] expired_index;
   logic expired;
-  logic [TIME_W-1:0] scan_age;
+  logic [DEPTH-1:0] drained;
   logic scan_entry_counted;
   logic [TIME_W-1:0] scan_entry_oldest;
 
   function automatic logic [DEPTH-1:0] first_one(input logic [DEPTH-1:0] vector);
     first_one = vector & (~vector + 1'b1);
+  endfunction
+
+  function automatic logic bit_at(input logic [DEPTH-1:0] vector, input logic [INDEX_W-1:0] index);
+    bit_at = 1'b0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (index == INDEX_W'(i)) begin
+        bit_at = vector[i];
+      end
+    end
   endfunction
 
   // first update of an entry
@@ -96,7 +111,7 @@ module tcc_preagg
     bank_counts_t sum;
     logic past_half;
     logic past_three_quarter;
-    logic restart;
+    logic accumulate;
     logic counts_clk;
     logic stamp_clk;
 
@@ -128,8 +143,10 @@ module tcc_preagg
     assign half[i] = past_half;
     assign three_quarter[i] = past_three_quarter;
 
-    // counters restart on a drain or a new flow
-    assign restart = drain_now[i] || alloc[i];
+    // only a hit on an entry that holds counts and does not drain now adds to
+    // them, and the select takes the entry's own compare rather than the load,
+    // which waits for every compare
+    assign accumulate = match[i] && counted_q && !drain_steady[i];
 
     tcc_clock_gate u_counts_gate (
       .clk(clk),
@@ -139,10 +156,10 @@ module tcc_preagg
     );
 
     always_ff @(posedge counts_clk) begin
-      if (restart) begin
-        counts_q <= load[i] ? init : '0;
-      end else begin
+      if (accumulate) begin
         counts_q <= sum;
+      end else begin
+        counts_q <= load[i] ? init : '0;
       end
     end
 
@@ -157,7 +174,7 @@ module tcc_preagg
     always_ff @(posedge stamp_clk) begin
       key_q <= head.key;
       last_q <= head.stamp;
-      oldest_q <= (counted_q && !restart) ? oldest_q : head.stamp;
+      oldest_q <= accumulate ? oldest_q : head.stamp;
     end
 
     always_ff @(posedge clk) begin
@@ -219,7 +236,7 @@ module tcc_preagg
   assign half_ready = half & valid & counted;
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
-      residence_ready[i] = expired && (expired_index == INDEX_W'(i)) && valid[i] && counted[i];
+      residence_ready[i] = expired && (expired_index == INDEX_W'(i)) && !drained[i] && valid[i] && counted[i];
     end
   end
 
@@ -235,6 +252,7 @@ module tcc_preagg
 
   assign steady_any = flush_any || (|half_ready) || (|residence_ready);
   assign drain_free = !drain_valid || drain_taken;
+  assign drain_steady = steady_sel & {DEPTH{drain_free}};
 
   // a miss with every entry holding counts evicts the least recently hit one
   assign evict = miss && !free_any && drain_free && !flush_any;
@@ -242,7 +260,7 @@ module tcc_preagg
   assign drain_load = drain_free && (evict || steady_any);
 
   // a hit past three quarters waits unless its entry drains in this cycle
-  assign stall_full = |(match & three_quarter & ~(steady_sel & {DEPTH{drain_free}}));
+  assign stall_full = |(match & three_quarter & ~drain_steady);
   assign head_accept = head_valid && (hit ? !stall_full : (free_any || evict));
 
   assign load = {DEPTH{head_accept}} & (hit ? match : alloc_sel);
@@ -303,7 +321,7 @@ module tcc_preagg
     end
   end
 
-  // residence scan, one entry per cycle
+  // residence scan, one entry per cycle, the age and its compare in separate stages
   assign scan_age = time_now - scan_oldest;
 
   // DEPTH need not be a power of two, so the scanned entry is decoded
@@ -318,22 +336,31 @@ module tcc_preagg
     end
   end
 
+  // an entry drained while its scan is in flight may hold a newer oldest time
+  // by the end of the scan, so the scan drops it
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       scan_ptr <= '0;
       scan_counted <= 1'b0;
+      age_counted <= 1'b0;
       expired <= 1'b0;
+      drained <= '0;
     end else begin
       scan_ptr <= (scan_ptr == INDEX_W'(DEPTH - 1)) ? '0 : scan_ptr + 1'b1;
       scan_counted <= scan_entry_counted;
-      expired <= scan_counted && ((|scan_age[TIME_W-1:32]) || (scan_age[31:0] >= residence));
+      age_counted <= scan_counted && !bit_at(drained, scan_index);
+      expired <= age_counted && !bit_at(drained, age_index) && (age_high || (age_low >= residence));
+      drained <= drain_now;
     end
   end
 
   always_ff @(posedge clk) begin
     scan_index <= scan_ptr;
     scan_oldest <= scan_entry_oldest;
-    expired_index <= scan_index;
+    age_index <= scan_index;
+    age_high <= |scan_age[TIME_W-1:32];
+    age_low <= scan_age[31:0];
+    expired_index <= age_index;
   end
 
 endmodule

@@ -3,6 +3,7 @@ module tcc_regs
 (
   input  logic        clk,
   input  logic        rst,
+  input  logic        rst_next,
   input  logic        apb_psel,
   // an access opens in its setup phase, so penable is not needed
   /* verilator lint_off UNUSEDSIGNAL */
@@ -173,7 +174,7 @@ module tcc_regs
 
   // apb response
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || rst_next) begin
       apb_pready <= 1'b0;
       apb_pslverr <= 1'b0;
       apb_prdata <= '0;

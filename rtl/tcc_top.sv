@@ -39,6 +39,9 @@ module tcc_top
   // core reset: synchronizer, then one stage for the banks (which register it
   // once more) and two more for the top's own units, so that every bank is out
   // of reset before the first walk operation or export credit reaches it
+  // upd_ready, exp_tvalid and apb_pready fall one edge ahead of their unit's
+  // reset, from the stage before it, so that no transfer completes at a port
+  // while the unit behind it is in reset
   logic                 core_rst_n_sync;
   logic [NUM_BANKS-1:0] bank_rst_n_q;
   logic                 core_rst_a_q;
@@ -105,6 +108,7 @@ module tcc_top
   tcc_regs u_regs (
     .clk              (apb_clk),
     .rst              (apb_rst_q),
+    .rst_next         (~apb_rst_n_sync),
     .apb_psel         (apb_psel),
     .apb_penable      (apb_penable),
     .apb_pwrite       (apb_pwrite),
@@ -177,6 +181,7 @@ module tcc_top
   tcc_ingress u_ingress (
     .clk           (core_clk),
     .rst           (rst_ingress_q),
+    .rst_next      (core_rst_b_q),
     .test_mode     (test_mode),
     .enable        (core_ready),
     .upd_valid     (upd_valid),
@@ -266,6 +271,7 @@ module tcc_top
   tcc_export_fifo u_export_fifo (
     .clk        (core_clk),
     .rst        (rst_export_q),
+    .rst_next   (core_rst_b_q),
     .test_mode  (test_mode),
     .in_valid   (fifo_valid),
     .in_data    (fifo_data),
