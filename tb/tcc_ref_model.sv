@@ -57,6 +57,7 @@ module tcc_ref_model
     logic [23:0] last_peak;
     longint last_packets;
     logic [47:0] last_record_seen;
+    logic [47:0] last_export_time;
 
     function new();
       for (int i = 0; i < 8; i++) begin
@@ -79,6 +80,7 @@ module tcc_ref_model
       last_peak = '0;
       last_packets = 0;
       last_record_seen = '0;
+      last_export_time = '0;
     endfunction
   endclass
 
@@ -293,6 +295,7 @@ module tcc_ref_model
     if (flow.records > 0 && time_before(last_seen, flow.last_record_seen))
       fail($sformatf("%s: last seen %0d before the flow's previous record's %0d", name, last_seen, flow.last_record_seen));
     flow.last_record_seen = last_seen;
+    flow.last_export_time = export_time;
     flow.records++;
     flow.reason_records[reason]++;
     flow.last_reason = reason;
@@ -561,6 +564,16 @@ module tcc_ref_model
     if (!flows.exists(signature)) return 0;
     if (reason < 0) return flows[signature].records;
     return flows[signature].reason_records[reason];
+  endfunction
+
+  function logic [47:0] flow_last_stamp(logic [63:0] signature);
+    if (!flows.exists(signature)) return '0;
+    return flows[signature].last_stamp;
+  endfunction
+
+  function logic [47:0] flow_export_time(logic [63:0] signature);
+    if (!flows.exists(signature)) return '0;
+    return flows[signature].last_export_time;
   endfunction
 
   function logic [23:0] exported_peak(logic [63:0] signature);

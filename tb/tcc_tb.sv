@@ -622,9 +622,15 @@ module tcc_tb;
       "reset_apb": test_reset_apb();
       "reset_both": test_reset_both();
       "reset_sweep": test_reset_sweep();
-      "pipeline": test_pipeline();
+      "pipeline": begin
+        test_pipeline();
+        test_buffer_full();
+      end
       "backpressure": test_backpressure();
-      "aging": test_aging();
+      "aging": begin
+        test_aging();
+        test_residence();
+      end
       "saturate": test_saturate();
       "flush_race": test_flush_race();
       "latency": test_latency();
@@ -1004,6 +1010,76 @@ module tcc_tb;
     drain_and_check("pipeline test end");
   endtask
 
+  // every set that a test flow uses holds two records, so a drain of a test flow evicts and shows
+  // on the stream; with R at its largest and no counter near half range, hits neither stall nor drain
+  localparam int HOT_FLOWS = BUFFER_DEPTH_MAX + 1;
+  localparam int HOT_RUN = 128;
+  localparam int HOT_FIRST_SET = 160;
+
+  task automatic test_buffer_full();
+    logic [63:0] flows[BANKS][HOT_FLOWS];
+    int pushed[BANKS];
+    int depth;
+    longint stalls_before;
+    int unsigned records_before;
+    int unsigned records_at;
+
+    ready_mode = READY_HIGH;
+    configure(32'h0, WALK_INTERVAL_DEFAULT, AGE_THRESHOLD_DEFAULT, 32'd0);
+    records_before = model.exported_records;
+    for (int bank = 0; bank < BANKS; bank++)
+      for (int k = 0; k < HOT_FLOWS; k++) begin
+        send_random(make_signature(bank, HOT_FIRST_SET + k, random_tag(50)));
+        send_random(make_signature(bank, HOT_FIRST_SET + k, random_tag(51)));
+        flows[bank][k] = make_signature(bank, HOT_FIRST_SET + k, random_tag(52));
+      end
+    idle_link();
+    wait_cycles(200);
+    if (model.exported_records != records_before)
+      fail($sformatf("%0d records while two flows filled each set", model.exported_records - records_before));
+    configure(32'h0, WALK_INTERVAL_DEFAULT, AGE_THRESHOLD_DEFAULT, 32'hFFFF_FFFF);
+
+    // one more distinct flow than the buffer can hold pushes out the least recently hit ones
+    for (int bank = 0; bank < BANKS; bank++) begin
+      records_at = model.exported_records;
+      for (int k = 0; k < HOT_FLOWS; k++) send_random(flows[bank][k]);
+      idle_link();
+      wait_cycles(100);
+      pushed[bank] = model.exported_records - records_at;
+      for (int k = 0; k < pushed[bank]; k++)
+        if (model.records_of(flows[bank][k], -1) != 0) fail($sformatf("bank %0d: pushed-out flow %0d exported", bank, k));
+    end
+    depth = HOT_FLOWS - pushed[0];
+    $display("buffer depth %0d", depth);
+    if (depth < BUFFER_DEPTH_MIN || depth > BUFFER_DEPTH_MAX) fail($sformatf("buffer held %0d distinct flows", depth));
+    for (int bank = 1; bank < BANKS; bank++)
+      if (pushed[bank] != pushed[0]) fail($sformatf("bank %0d held %0d flows, bank 0 %0d", bank, HOT_FLOWS - pushed[bank], depth));
+
+    // every held flow hot in turn
+    stalls_before = send_stalls;
+    records_before = model.exported_records;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int k = HOT_FLOWS - 1; k >= pushed[bank]; k--) begin
+        // bank 0 takes 64 updates in each bucket into every entry, the others a shorter mixed run
+        if (bank == 0) begin
+          for (int bucket = 0; bucket < 8; bucket++)
+            repeat (64) send(flows[bank][k], latency_in(bucket), 16'($urandom_range(1500, 40)), 8'($urandom_range(1)));
+        end else begin
+          repeat (HOT_RUN) send(flows[bank][k], latency_in($urandom_range(7)), 16'($urandom_range(1500, 40)), 8'($urandom_range(1)));
+        end
+        if (send_stalls != stalls_before) begin
+          fail($sformatf("bank %0d: hot run of held flow %0d stalled %0d cycles", bank, k, send_stalls - stalls_before));
+          stalls_before = send_stalls;
+        end
+      end
+    end
+    idle_link();
+    wait_cycles(100);
+    if (model.exported_records != records_before)
+      fail($sformatf("%0d records while held flows ran hot", model.exported_records - records_before));
+    drain_and_check("full buffer test end");
+  endtask
+
   task automatic test_backpressure();
     logic [63:0] hot;
     int unsigned accepted_start;
@@ -1110,6 +1186,196 @@ module tcc_tb;
     if (model.records_of(slow, REASON_FLUSHED) != 1) fail("slow flow not flushed in one record");
   endtask
 
+  // the age threshold is set below R, against the software rule, so that the time of an aged
+  // export shows when the flow's drain reached the store
+  localparam int RESIDENCE_FLOWS = BUFFER_DEPTH_MAX;
+  localparam int RESIDENCE_NS = 14000;
+  localparam int RESIDENCE_THRESHOLD_NS = 800;
+  localparam int RESIDENCE_INTERVAL = 2;
+  localparam int RESIDENCE_SLACK_CYCLES = 1000;
+  localparam longint RESIDENCE_JUMP_NS = 64'h1_0000_0100;
+  localparam int SWEEP_RESIDENCE_NS = 800;
+  localparam int SWEEP_OFFSETS = 24;
+
+  task automatic test_residence();
+    logic [63:0] order[BANKS][RESIDENCE_FLOWS];
+    logic [63:0] next_order[RESIDENCE_FLOWS];
+    logic [47:0] stamp[BANKS][RESIDENCE_FLOWS];
+    logic [63:0] held[BUFFER_DEPTH_MAX];
+    longint elapsed;
+    longint late_bound;
+    longint walk_bound;
+    longint jump;
+    longint latest;
+    longint start;
+    int early[BANKS];
+    int early_count;
+    int depth;
+    bit all_aged;
+
+    ready_mode = READY_HIGH;
+    tod_step = 8;
+    configure(32'h1, 32'(RESIDENCE_INTERVAL), 32'(RESIDENCE_THRESHOLD_NS), 32'(RESIDENCE_NS));
+    model.rebase_aging();
+    walk_bound = longint'(SETS * RESIDENCE_INTERVAL + RESIDENCE_SLACK_CYCLES) * tod_step;
+    for (int bank = 0; bank < BANKS; bank++)
+      for (int k = 0; k < RESIDENCE_FLOWS; k++)
+        order[bank][k] = make_signature(bank, 128 + 8 * k, random_tag(40 + k));
+
+    early_count = -1;
+    // the last round moves the time of day on by more than 2^32 ns, after which every held flow
+    // is older than R although the low 32 bits of its age are not
+    for (int round = 0; round < 3; round++) begin
+      jump = round == 2 ? RESIDENCE_JUMP_NS : 0;
+      late_bound = (round == 2 ? jump : RESIDENCE_NS) + walk_bound;
+
+      // one update to each flow, the banks interleaved
+      for (int k = 0; k < RESIDENCE_FLOWS; k++)
+        for (int bank = 0; bank < BANKS; bank++)
+          send(order[bank][k], latency_in((k + bank) % 8), 16'(100 + k), 8'(bank));
+      idle_link();
+      wait_cycles(2);
+      foreach (order[bank, k]) stamp[bank][k] = model.flow_last_stamp(order[bank][k]);
+      tod_jump = jump;
+
+      start = cycle;
+      do begin
+        wait_cycles(50);
+        all_aged = 1'b1;
+        foreach (order[bank, k]) all_aged &= model.records_of(order[bank][k], REASON_AGED) == round + 1;
+      end while (!all_aged && (cycle - start) * tod_step < late_bound - jump + 2000);
+      wait_export_quiet(50, 2000);
+
+      // the flows that a full buffer pushed out drain at once and must be the least recently hit,
+      // the first ones of each bank; every other flow waits for R in its own entry
+      latest = 0;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        early[bank] = 0;
+        for (int k = 0; k < RESIDENCE_FLOWS; k++) begin
+          logic [63:0] flow;
+          flow = order[bank][k];
+          if (model.records_of(flow, REASON_AGED) != round + 1 || model.records_of(flow, -1) != round + 1) begin
+            fail($sformatf("residence round %0d: flow %016h left in %0d records, %0d aged", round, flow,
+                           model.records_of(flow, -1), model.records_of(flow, REASON_AGED)));
+            continue;
+          end
+          elapsed = longint'(model.flow_export_time(flow) - stamp[bank][k]);
+          if (round == 2) begin
+            if (elapsed - jump > latest) latest = elapsed - jump;
+            if (elapsed < jump || elapsed > late_bound)
+              fail($sformatf("residence round %0d: bank %0d flow %0d aged %0d ns after its update, time moved on %0d ns, bound %0d",
+                             round, bank, k, elapsed, jump, late_bound));
+            continue;
+          end
+          if (elapsed < RESIDENCE_NS) begin
+            if (k != early[bank])
+              fail($sformatf("residence round %0d: bank %0d flow %0d of %0d drained before R, aged %0d ns after its update",
+                             round, bank, k, RESIDENCE_FLOWS, elapsed));
+            early[bank]++;
+          end else if (elapsed > latest) latest = elapsed;
+          if (elapsed > late_bound) begin
+            fail($sformatf("residence round %0d: bank %0d flow %0d aged %0d ns after its update, bound %0d",
+                           round, bank, k, elapsed, late_bound));
+          end
+        end
+      end
+      if (round == 2) begin
+        $display("residence round %0d: time moved on %0d ns, held flows aged at most %0d ns later, bound %0d",
+                 round, jump, latest, walk_bound);
+        continue;
+      end
+      for (int bank = 0; bank < BANKS; bank++) begin
+        if (early[bank] != early[0])
+          fail($sformatf("residence round %0d: %0d flows pushed out of bank %0d, %0d of bank 0", round, early[bank], bank, early[0]));
+      end
+      depth = RESIDENCE_FLOWS - early[0];
+      if (depth < BUFFER_DEPTH_MIN || depth > BUFFER_DEPTH_MAX)
+        fail($sformatf("residence round %0d: buffer held %0d flows", round, depth));
+      if (early_count >= 0 && early[0] != early_count)
+        fail($sformatf("residence round %0d: %0d flows pushed out, %0d in the first round", round, early[0], early_count));
+      early_count = early[0];
+      $display("residence round %0d: buffer depth %0d, held flows aged at most %0d ns after the update, bound %0d",
+               round, depth, latest, late_bound);
+
+      // the pushed-out flows were replaced in the lowest entries; the next round hits every entry
+      // in order, which restarts its oldest time, and then pushes out as many flows again
+      for (int bank = 0; bank < BANKS; bank++) begin
+        int index;
+        index = 0;
+        for (int k = depth; k < RESIDENCE_FLOWS; k++) next_order[index++] = order[bank][k];
+        for (int k = early[bank]; k < depth; k++) next_order[index++] = order[bank][k];
+        for (int k = 0; k < early[bank]; k++) next_order[index++] = order[bank][k];
+        order[bank] = next_order;
+      end
+    end
+
+    // a miss evicts the least recently hit flow in the cycle that the residence scan finds it
+    // expired, swept over the scan's phase; the new flow in that entry must still wait for R,
+    // and its set holds two records, so its drain shows as an eviction
+    configure(32'h0, 32'(RESIDENCE_INTERVAL), 32'(RESIDENCE_THRESHOLD_NS), 32'(SWEEP_RESIDENCE_NS));
+    for (int offset = 0; offset < SWEEP_OFFSETS; offset++) begin
+      send_random(make_signature(0, 200 + offset, random_tag(62)));
+      send_random(make_signature(0, 200 + offset, random_tag(63)));
+    end
+    idle_link();
+    wait_cycles(SWEEP_RESIDENCE_NS / tod_step + 100);
+    for (int k = 0; k < BUFFER_DEPTH_MAX; k++) held[k] = make_signature(0, 100 + k, random_tag(64));
+    for (int offset = 0; offset < SWEEP_OFFSETS; offset++) begin
+      logic [63:0] newcomer;
+      logic [47:0] newcomer_stamp;
+      longint sent_at;
+      int unsigned records_at;
+      records_at = model.exported_records;
+      newcomer = make_signature(0, 200 + offset, random_tag(65 + offset));
+
+      // the scan visits one entry a cycle, so every trial starts at the same scan phase
+      while (cycle % depth != 0) @(posedge core_clk);
+      send_random(held[0]);
+      sent_at = cycle;
+      idle_link();
+      wait_cycles(SWEEP_RESIDENCE_NS / tod_step / 2);
+      for (int k = 1; k < depth; k++) send_random(held[k]);
+      idle_link();
+      while (cycle < sent_at + SWEEP_RESIDENCE_NS / tod_step + offset - 8) @(posedge core_clk);
+      send_random(newcomer);
+      idle_link();
+      wait_cycles(2);
+      newcomer_stamp = model.flow_last_stamp(newcomer);
+      wait_cycles(SWEEP_RESIDENCE_NS / tod_step + 60);
+      if (model.exported_records - records_at != 1)
+        fail($sformatf("residence sweep offset %0d: %0d records, one eviction expected", offset, model.exported_records - records_at));
+      else if (longint'(model.last_export_time - newcomer_stamp) < SWEEP_RESIDENCE_NS)
+        fail($sformatf("residence sweep offset %0d: new flow drained %0d ns after its update, R %0d", offset,
+                       longint'(model.last_export_time - newcomer_stamp), SWEEP_RESIDENCE_NS));
+    end
+
+    // time jumps that set one bit from 32 to 45 of a held update's age: the flow drains at once and
+    // evicts from a full set; the jumps add up to less than 2^47 ns, so every record stays ordered
+    configure(32'h0, 32'(RESIDENCE_INTERVAL), 32'(RESIDENCE_THRESHOLD_NS), 32'(RESIDENCE_NS));
+    model.rebase_aging();
+    for (int bank = 0; bank < BANKS; bank++) begin
+      send_random(make_signature(bank, 250, random_tag(60)));
+      send_random(make_signature(bank, 250, random_tag(61)));
+    end
+    idle_link();
+    wait_cycles(2);
+    tod_jump = RESIDENCE_JUMP_NS;
+    wait_cycles(80);
+    for (int bit_index = 32; bit_index < 46; bit_index++) begin
+      int unsigned records_at;
+      records_at = model.exported_records;
+      for (int bank = 0; bank < BANKS; bank++) send_random(make_signature(bank, 250, random_tag(bit_index)));
+      idle_link();
+      wait_cycles(2);
+      tod_jump = (longint'(1) << bit_index) + 256;
+      wait_cycles(80);
+      if (model.exported_records - records_at != BANKS)
+        fail($sformatf("time moved on by 2^%0d ns: %0d of %0d held flows drained", bit_index, model.exported_records - records_at, BANKS));
+    end
+    tod_step = 1;
+    drain_and_check("residence test end");
+  endtask
+
   // export room each bank gets while all queues are full: one record in eight cycles,
   // and a walk operation waits for at most WALK_STARVE_LIMIT drains and its own two records
   localparam int SATURATED_CYCLES_PER_WALK_OP = (WALK_STARVE_LIMIT + 2) * 2 * BANKS;
@@ -1158,7 +1424,7 @@ module tcc_tb;
         if (model.records_of(idle_age, REASON_AGED) != 1) fail($sformatf("idle record not aged within %0d cycles under full export load", age_bound));
         else $display("idle record aged %0d cycles after aging was enabled, bound %0d", waited, age_bound);
         apb_write(ADDR_CTRL, 32'h0);
-        flush_bound = SETS * SATURATED_CYCLES_PER_WALK_OP + BUFFER_DEPTH * 2 * BANKS * 2 + 2000;
+        flush_bound = SETS * SATURATED_CYCLES_PER_WALK_OP + BUFFER_DEPTH_MAX * 2 * BANKS * 2 + 2000;
         busy_cycles = 0;
         measured_cycles = 0;
         measure_busy = 1'b1;
@@ -1228,6 +1494,77 @@ module tcc_tb;
     else $display("offset %0d: flow Y %0d packets in %0d records", offset, model.exported_packets(flow_y), records);
   endtask
 
+  // bank 0 flushes a full store while new flows drain into the sets that its flush reaches last;
+  // each such drain evicts and each earlier flush operation exports two records, so the bank's
+  // records show how many drains passed each flush operation; the stream of new flows keeps a
+  // drain waiting at every issue slot, so exactly WALK_STARVE_LIMIT drains go before each one
+  localparam int STARVE_SETS = 192;
+
+  task automatic flush_under_drains();
+    logic [383:0] record;
+    logic [7:0] flushed_set;
+    int unsigned records_at;
+    int between;
+    int most;
+    int least;
+    int groups;
+    longint taken;
+    bit stop_sending;
+
+    configure(32'h0, WALK_INTERVAL_DEFAULT, AGE_THRESHOLD_DEFAULT, 32'd0);
+    records_at = model.exported_records;
+    for (int set = 0; set < SETS; set++)
+      for (int way = 0; way < WAYS; way++) send_random(make_signature(0, set, random_tag(80 + way)));
+    idle_link();
+    wait_cycles(200);
+    if (model.exported_records != records_at)
+      fail($sformatf("%0d records while two flows filled each set of bank 0", model.exported_records - records_at));
+
+    model.clear_log();
+    stop_sending = 1'b0;
+    fork
+      begin
+        while (!stop_sending) send_random(make_signature(0, $urandom_range(SETS - 1, STARVE_SETS), random_tag(82)));
+        idle_link();
+      end
+      begin
+        wait_cycles(300);
+        flush(20000, taken);
+        stop_sending = 1'b1;
+      end
+    join
+    wait_export_quiet(100, 5000);
+
+    // evictions between the records of two flush operations of sets below STARVE_SETS
+    between = 0;
+    most = 0;
+    least = WALK_STARVE_LIMIT;
+    groups = 0;
+    flushed_set = '0;
+    foreach (model.record_log[i]) begin
+      record = model.record_log[i];
+      if (record[1:0] != 2'd0) continue;
+      if (record[369:368] == REASON_FLUSHED && record[9:2] < STARVE_SETS) begin
+        if (groups == 0 || record[9:2] != flushed_set) begin
+          if (groups > 0 && between != WALK_STARVE_LIMIT)
+            fail($sformatf("%0d drains of bank 0 issued between the flush operations of sets %0d and %0d",
+                           between, flushed_set, record[9:2]));
+          if (groups > 0 && between > most) most = between;
+          if (groups > 0 && between < least) least = between;
+          groups++;
+          flushed_set = record[9:2];
+          between = 0;
+        end
+      end else if (record[369:368] == REASON_EVICTED) begin
+        between++;
+      end
+    end
+    $display("flush of bank 0 under drains: %0d cycles, %0d flush operations seen, %0d to %0d drains between two",
+             taken, groups, least, most);
+    if (groups != STARVE_SETS) fail($sformatf("%0d of %0d full sets of bank 0 flushed", groups, STARVE_SETS));
+    drain_and_check("flush under drains");
+  endtask
+
   task automatic test_flush_race();
     int records;
     int coarse;
@@ -1247,6 +1584,7 @@ module tcc_tb;
     end
     if (records == 1) fail("Y's drain never came after the flush of set 5");
     for (int offset = coarse - 7; offset < coarse; offset++) flush_race_round(round++, offset, records);
+    flush_under_drains();
   endtask
 
   task automatic test_latency();

@@ -52,7 +52,9 @@ package tcc_tb_pkg;
   localparam int EQ_DEPTH = 4;
   localparam int ARB_SLOTS = 3;
   localparam int WALK_STARVE_LIMIT = 4;
-  localparam int BUFFER_DEPTH = 8;
+  // buffer depths the specification allows; the bench measures the actual one
+  localparam int BUFFER_DEPTH_MIN = 4;
+  localparam int BUFFER_DEPTH_MAX = 12;
 
   // minimum reset lengths
   localparam int CORE_RESET_MIN_CYCLES = 64;
