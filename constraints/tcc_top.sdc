@@ -135,3 +135,12 @@ set_input_delay -clock apb_clk 0 [get_ports apb_rst_n]
 # raw resets: bounded by one core period, no hold check, as they are asynchronous to both clocks
 set_max_delay -ignore_clock_latency -from [get_ports {core_rst_n apb_rst_n}] $crossing_bound
 set_false_path -hold -from [get_ports {core_rst_n apb_rst_n}]
+
+# The flow leaves the test controls free only to repair hold on the shift paths. They are constant in
+# every mode that is signed off, and the shift paths have 10 ns for setup, so the flow leaves the setup of
+# the test controls and of the scan inputs of the flops untimed. After the tree the controls' input delay
+# would also count the core clock's latency.
+if {$scan_free} {
+    set_false_path -setup -from $test_in
+    set_false_path -setup -to [get_pins -quiet */SI]
+}

@@ -6,14 +6,16 @@ set_routing_layers -signal $flow_min_layer-$flow_max_layer
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
-# design rules first, which also builds the trees of scan_en and the resets
+# a buffer on every port, which sign-off asks for, then the design rules, which also build the trees
+# of scan_en and the resets
+buffer_ports
 repair_design
 detailed_placement
 
 # setup at the slow corner, then hold on the scan paths
 estimate_parasitics -placement
 # setup is repaired 30 ps past zero, for what the clock tree and routing will take back
-repair_timing -setup -setup_margin 30
+repair_timing -setup -setup_margin 30 -skip_last_gasp
 repair_timing -hold -hold_margin 0
 detailed_placement
 optimize_mirroring

@@ -34,9 +34,13 @@ puts "tcc_bank [format %.3f $bank_width] x [format %.3f $bank_height] um, fifo s
 # strips, channels and margins
 set west_strip 14.0
 set channel 10.0
-set east_strip 44.0
+# The east strip holds the FIFO macros and, beside their west-facing pins, the arbiter's twelve
+# receive slots. At 70 um it gives the arbiter room and keeps the outline near 2:1 with the bank of
+# DEPTH 10 (1.80:1, against 1.69:1 at 44 um).
+set east_strip 70.0
 set export_column 5.4
 set north_margin 8.0
+set south_margin 12.0
 
 # blocks sit on the M4 and M5 track grids (0.048) and the site and row grids
 set column_step 0.432
@@ -45,7 +49,7 @@ set site_width 0.054
 set row_height 0.27
 set edge 1.08
 
-set bank_y [snap_up 8.0 $row_step]
+set bank_y [snap_up $south_margin $row_step]
 set bank_pitch [snap_up [expr {$bank_width + $channel}] $column_step]
 set bank_x0 [snap_up $west_strip $column_step]
 set east_x [expr {$bank_x0 + 4 * $bank_pitch}]
@@ -68,7 +72,8 @@ for {set index 0} {$index < 4} {incr index} {
 # export fifo at the east, pins facing the arbiter on the west
 set fifo_x [expr {floor(($die_width - $edge - $export_column - $fifo_width) / $column_step) * $column_step}]
 place_macro -macro_name [$fifo_lo getName] -location [list $fifo_x $bank_y] -orientation R0 -exact
-set fifo_hi_y [expr {$bank_y + [microns [[$fifo_lo getMaster] getHeight]]}]
+# a row pair between the two macros, since the router could not reach a pin beside their shared edge
+set fifo_hi_y [expr {$bank_y + [snap_up [microns [[$fifo_lo getMaster] getHeight]] $row_step] + $row_step}]
 place_macro -macro_name [$fifo_hi getName] -location [list $fifo_x $fifo_hi_y] -orientation R0 -exact
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM }

@@ -9,4 +9,10 @@ foreach macro $::env(FLOW_MACROS) {
 read_lef $::env(TOP_BANK_LEF)
 read_def $::env(PICTURE_DEF)
 
-save_image -width 1600 -display_option {Layers/* false} $::env(PICTURE_OUT)
+# cells and macros with their names, and the layers asked for
+set options [list -display_option {Layers/* false} -display_option {Instances/* true} -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false}]
+if {[info exists ::env(PICTURE_LAYERS)]} {
+    foreach layer $::env(PICTURE_LAYERS) { lappend options -display_option [list Layers/$layer true] }
+}
+save_image -width 1600 {*}$options $::env(PICTURE_OUT)

@@ -1,0 +1,150 @@
+source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/../common/checks.tcl
+flow_stage_start
+top_load_corners 5_3_place
+
+set block [ord::get_db_block]
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# The banks' clock pins count their own tree's delay (max_clock_tree_path in the bank's view), so the
+# tree reaches them earlier by that much. The FIFO macros are taken off while the tree is built and
+# then put on the leaf net of the nearest ungated registers, so that they are clocked with the
+# register tree and not on an early macro branch.
+set fifo_macros {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || [$master getName] eq "tcc_bank"} continue
+    lappend fifo_macros $inst
+    [$inst findITerm clk] disconnect
+}
+
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $clock_buffers -max_slew 55 -max_skew 25
+
+# a leaf net of core_clk with no clock gate between it and the port
+proc ungated_leaf {net} {
+    set driver [$net getFirstOutput]
+    while {$driver ne "NULL"} {
+        set inst [$driver getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} { return 0 }
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} { return 0 }
+        set net [$input getNet]
+        set driver [$net getFirstOutput]
+    }
+    expr {[$net getName] eq "core_clk"}
+}
+
+foreach macro $fifo_macros {
+    set pin [$macro findITerm clk]
+    lassign [$pin getAvgXY] found x y
+    set best ""
+    set best_distance 1e30
+    foreach net [$block getNets] {
+        if {![string match clknet_leaf_*_core_clk [$net getName]] || ![ungated_leaf $net]} continue
+        foreach load [$net getITerms] {
+            if {![string match SDF* [[[$load getInst] getMaster] getName]]} continue
+            lassign [$load getAvgXY] ok load_x load_y
+            set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
+            if {$distance < $best_distance} {
+                set best $net
+                set best_distance $distance
+            }
+        }
+    }
+    if {$best eq ""} { error "cts: no ungated leaf of core_clk for [$macro getName]" }
+
+    # A buffer of its own beside the leaf's, on the same parent net, so that the macro's clock pin adds
+    # no load to the registers' leaf and is clocked when they are.
+    set leaf_buffer [[$best getFirstOutput] getInst]
+    set parent [[$leaf_buffer findITerm A] getNet]
+    set name [string map {. _} [$macro getName]]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L] ${name}_clock_buffer]
+    set net [odb::dbNet_create $block ${name}_clock]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+    puts [format "cts: %s clocked beside %s, %.1f um from its nearest register" [$macro getName] [$best getName] \
+        [ord::dbu_to_microns [expr {round($best_distance)}]]]
+}
+global_connect
+detailed_placement
+
+# constraints again with the tree in place
+top_read_constraints_after_tree
+estimate_parasitics -placement
+
+# The tree reaches clock gates early where their gated branch is deep, and an enable then loses what
+# the gate's clock gains on the registers that launch it, up to 250 ps. A gate whose enable misses
+# setup after repair gets buffers on its clock pin, as much as the registers behind
+# the gate can give up on their own outgoing paths.
+proc delay_early_gates {step} {
+    set block [ord::get_db_block]
+    set delayed 0
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set name [$inst getName]
+        set enable_slack [get_property [get_pins $name/ENA] slack_max]
+        if {$enable_slack >= 0} continue
+        set room 1e9
+        foreach pin [get_fanout -from [get_pins $name/GCLK] -endpoints_only] {
+            set register [get_full_name [get_property $pin instance]]
+            set gated [$block findInst $register]
+            if {$gated eq "NULL" || ![string match SDF* [[$gated getMaster] getName]]} continue
+            set room [expr {min($room, [get_property [get_pins $register/QN] slack_max])}]
+        }
+        set wanted [expr {min(-$enable_slack + 10, $room - 20)}]
+        set count [expr {int(ceil($wanted / $step))}]
+        if {$count < 1} continue
+        for {set index 0} {$index < $count} {incr index} {
+            insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $name/CLK] \
+                -buffer_name gate_delay -net_name gate_delay_net
+        }
+        puts [format "cts: %s enable slack %.1f ps, %d delay buffers on its clock" $name $enable_slack $count]
+        incr delayed
+    }
+    return $delayed
+}
+
+# repair at both corners, with gates delayed where setup repair alone falls short. The repair's last
+# gasp moves registers' clocks, which put the ingress's port registers 110 ps after the mean, so it is
+# left out: port budgets count from the mean arrival.
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 20 -skip_buffer_removal -skip_last_gasp
+if {[delay_early_gates 20.0]} {
+    detailed_placement
+    estimate_parasitics -placement
+    repair_timing -setup -setup_margin 20 -skip_buffer_removal -skip_last_gasp
+}
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement -verbose
+
+# reports
+estimate_parasitics -placement
+set reports $flow_build/reports
+file mkdir $reports
+foreach corner $top_corners {
+    report_checks -scene $corner -path_delay max -group_path_count 10 -format full_clock_expanded \
+        -fields {slew cap fanout} -digits 1 > $reports/6_cts_setup_$corner.rpt
+    report_checks -scene $corner -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 \
+        > $reports/6_cts_hold_$corner.rpt
+}
+report_clock_skew -digits 1 > $reports/6_cts_skew.rpt
+report_clock_latency -digits 1 -include_internal_latency >> $reports/6_cts_skew.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_cts_electrical.rpt
+set summary [open $reports/6_cts_summary.txt w]
+foreach corner $top_corners {
+    puts $summary [format "%s worst setup slack %.1f ps, total negative slack %.1f ps, worst hold slack %.1f ps" $corner \
+        [sta::worst_slack -max -scene $corner] [sta::total_negative_slack -max -scene $corner] [sta::worst_slack -min -scene $corner]]
+}
+close $summary
+
+flow_save 6_cts
+flow_stage_end cts

@@ -1,0 +1,41 @@
+source [file dirname [info script]]/settings.tcl
+flow_stage_start
+top_load_corners 7_route
+top_read_constraints_after_tree
+set reports $flow_build/reports
+file mkdir $reports
+set rules $flow_platform/rcx_patterns.rules
+
+# The timer takes extracted parasitics only through SPEF: extract_parasitics alone leaves the wires
+# without any, which read hold up to 27 ps worse and setup far better than they are.
+proc eco_figures {file} {
+    set spef $::flow_build/8_eco_check.spef
+    extract_parasitics -ext_model_file $::rules
+    write_spef $spef
+    read_spef $spef
+    set stream [open $file w]
+    foreach corner $::top_corners {
+        puts $stream [format "%s worst setup slack %.1f ps, total negative slack %.1f ps, worst hold slack %.1f ps" $corner \
+            [sta::worst_slack -max -scene $corner] [sta::total_negative_slack -max -scene $corner] [sta::worst_slack -min -scene $corner]]
+    }
+    close $stream
+}
+
+eco_figures $reports/8_eco_before.txt
+
+# The routed tree spreads the registers over about 110 ps at the slow corner, against the 25 ps that it
+# was built to, mostly in deep branches behind clock gates, and the port registers must lie within
+# 47 ps of the mean. The standing tree is evened out on the routed wires first.
+repair_clock_tree -max_skew 30 -judge_by skew -rounds 2 -extract_args [list -ext_model_file $rules] \
+    -route_args [list -output_drc $reports/8_eco_clock_drc.rpt]
+eco_figures $reports/8_eco_clock.txt
+
+# the last setup, hold and limit misses, mended on extracted parasitics of the routed metal, with the
+# changed nets routed again and each round undone where it loses
+repair_routed_timing -rounds 3 -setup_margin 5 -hold_margin 3 -extract_args [list -ext_model_file $rules -exact] \
+    -repair_args [list -skip_last_gasp] -route_args [list -output_drc $reports/8_eco_route_drc.rpt]
+eco_figures $reports/8_eco_after.txt
+puts "eco: [check_antennas -report_file $reports/8_eco_antenna.rpt] antenna violations"
+
+flow_save 8_eco
+flow_stage_end eco
