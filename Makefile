@@ -3,6 +3,11 @@ SHELL := /bin/bash
 .SECONDARY:
 .PHONY: FORCE
 
+# plain make builds every level to its sign-off files and views
+.DEFAULT_GOAL := all
+.PHONY: all
+all: bank $(if $(wildcard flow/top/top.mk),top-final)
+
 THREADS ?= 8
 BUILD ?= build
 FLOW_HOME ?= /opt/orfs/flow
@@ -61,7 +66,7 @@ tool-versions:
 # every landing: the sign-off groups that need no layout at each level, the
 # bank through global placement with its checks and proof, and the early
 # sign-off of each level
-CI_SIGNOFF_GROUPS ?= lock,design,bench
+CI_SIGNOFF_GROUPS ?= lock,design,bench,mutants
 CI_LEVELS := $(basename $(filter-out %.limits.toml,$(notdir $(wildcard signoff/*.toml))))
 .PHONY: ci ci-signoff
 ci-signoff:
@@ -72,3 +77,4 @@ ci-signoff:
 ci: ci-signoff ci-bank bank-early $(if $(wildcard flow/top/top.mk),top-early)
 
 -include flow/top/top.mk
+-include scripts/signoff/signoff.mk

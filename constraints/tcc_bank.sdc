@@ -34,8 +34,11 @@ if {!$bank_scan_free} {
 }
 
 # port drivers and loads
-set bank_inputs [all_inputs]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $bank_inputs
+# The timing views are written with VIEW_NO_DRIVERS set: a driving cell would
+# be counted into every arc of the model, and the top times its own drivers.
+if {![info exists ::env(VIEW_NO_DRIVERS)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # port budgets

@@ -6,20 +6,42 @@ placement wires and ideal clocks, and every timing figure rests on the SRAMs' ty
 so all are estimates. Slack is at SS in the functional mode. Overflow counts the global router's
 cells over capacity after placement. Area is standard-cell area, taps included, macros out.
 
-===========================  ==========  ================  ========  ======  =======  ========  ===  ========
-run                          date        stage reached     WNS ps    TNS ps  hold ps  overflow  DRC  area um2
-===========================  ==========  ================  ========  ======  =======  ========  ===  ========
-`tcc_bank_first_synthesis`_  2026-12-25  synthesis         -40 est.  --      --       --        --   3,475
-`tcc_bank_outline`_ first    2026-12-25  placement         +47.8     0       +0.0     545       --   4,224
-`tcc_bank_outline`_ second   2026-12-25  placement         +47.6     0       +0.3     0         --   4,231
-`tcc_bank_equivalence`_      2026-12-25  scan stitch       --        --      --       --        --   --
-`tcc_bank_ci_checks`_        2026-12-25  global placement  --        --      --       --        --   --
-`tcc_bank_placement`_        2026-12-25  placement         +41.3     0       +0.2     0         --   4,225
-`tcc_bank_early`_            2026-12-25  placement         --        --      --       --        --   --
-===========================  ==========  ================  ========  ======  =======  ========  ===  ========
+======================================  ==========  =====================  ========  =========  =======  ========  ====  ========
+run                                     date        stage reached          WNS ps    TNS ps     hold ps  overflow  DRC   area um2
+======================================  ==========  =====================  ========  =========  =======  ========  ====  ========
+`tcc_bank_first_synthesis`_             2026-12-25  synthesis              -40 est.  --         --       --        --    3,475
+`tcc_bank_outline`_ first               2026-12-25  placement              +47.8     0          +0.0     545       --    4,224
+`tcc_bank_outline`_ second              2026-12-25  placement              +47.6     0          +0.3     0         --    4,231
+`tcc_bank_equivalence`_                 2026-12-25  scan stitch            --        --         --       --        --    --
+`tcc_bank_ci_checks`_                   2026-12-25  global placement       --        --         --       --        --    --
+`tcc_bank_placement`_                   2026-12-25  placement              +41.3     0          +0.2     0         --    4,225
+`tcc_bank_early`_                       2026-12-25  placement              --        --         --       --        --    --
+`tcc_bank_depth10`_                     2026-12-25  placement              +49.6     0          +0.2     0         --    4,671
+`tcc_bank_first_route`_ before          2026-12-25  detailed route         --        --         --       0         8864  --
+`tcc_bank_first_route`_ after           2026-12-25  ECO                    +17.4     0          +2.5 FF  0         2     --
+`tcc_bank_signoff`_ first               2026-12-25  sign-off               +29.2     0          +4.9 FF  0         2     5,126
+`tcc_bank_signoff`_ second              2026-12-25  sign-off               +13.6     0          +6.8 FF  0         0     5,180
+`tcc_top_scan_enable_crossing`_ before  2026-12-25  placement, stand-in    -2502.5   -15986968  --       --        --    3,449
+`tcc_top_scan_enable_crossing`_ after   2026-12-25  placement, stand-in    +23.6     0          --       --        --    --
+`tcc_top_first_placement`_              2026-12-25  placement, stand-in    +65.2     0          +3.5     --        --    3,853
+`tcc_top_bank_budgets`_                 2026-12-25  placement trial        -29.3     --         --       --        --    --
+`tcc_top_placement_bank_view`_          2026-12-25  placement, bank view   +2.4      0          +7.1     0         --    5,047
+`tcc_top_second_revision_pins`_         2026-12-25  floorplan              --        --         --       --        --    --
+`tcc_top_power_grid`_                   2026-12-25  placement, grid        --        --         --       --        0     --
+`tcc_top_setup_repair`_ pins kept       2026-12-25  placement, bank view   -28.0     -132.9     +0.9     --        --    --
+`tcc_top_setup_repair`_ margin 30       2026-12-25  placement, bank view   +7.9      0          +0.4     --        --    --
+`tcc_top_setup_repair`_ whole flow      2026-12-25  placement, bank view   +32.7     0          +0.5     --        --    5,006
+`tcc_top_first_route`_ placement        2026-12-25  placement, bank view   +26.2     0          +0.5     --        --    4,926
+`tcc_top_first_route`_ margin 8.64      2026-12-25  global route           --        --         --       232       --    --
+`tcc_top_first_route`_ margin 12.96     2026-12-25  ECO, placed-bank view  +54.7     0          +4.9 FF  0         0     6,736
+======================================  ==========  =====================  ========  =========  =======  ========  ====  ========
 
-DRC is not counted before detailed routing. The first placement's overflow is the count of gcell
-edges short of tracks that the global router reported, the later ones its congestion report.
+DRC is not counted before detailed routing, and from routing on it is the router checker's marker
+count; sign-off's KLayout deck found no marker beyond a stock block's in either sign-off run. The
+first placement's overflow is the count of gcell edges short of tracks that the global router
+reported, the later ones its congestion report. Routed and sign-off rows are on extracted wires:
+the ECO rows by the flow's own extraction, the sign-off rows by sign-off's. Hold is at SS unless
+marked FF. The top's rows rest on a stand-in or on the placed bank's abstract and views, as noted.
 
 .. _tcc_bank_first_synthesis: tcc_bank_first_synthesis.rst
 .. _tcc_bank_outline: tcc_bank_outline.rst
@@ -27,3 +49,14 @@ edges short of tracks that the global router reported, the later ones its conges
 .. _tcc_bank_ci_checks: tcc_bank_ci_checks.rst
 .. _tcc_bank_placement: tcc_bank_placement.rst
 .. _tcc_bank_early: tcc_bank_early.rst
+.. _tcc_bank_depth10: tcc_bank_depth10.rst
+.. _tcc_bank_first_route: tcc_bank_first_route.rst
+.. _tcc_bank_signoff: tcc_bank_signoff.rst
+.. _tcc_top_scan_enable_crossing: tcc_top_scan_enable_crossing.rst
+.. _tcc_top_first_placement: tcc_top_first_placement.rst
+.. _tcc_top_bank_budgets: tcc_top_bank_budgets.rst
+.. _tcc_top_placement_bank_view: tcc_top_placement_bank_view.rst
+.. _tcc_top_second_revision_pins: tcc_top_second_revision_pins.rst
+.. _tcc_top_power_grid: tcc_top_power_grid.rst
+.. _tcc_top_setup_repair: tcc_top_setup_repair.rst
+.. _tcc_top_first_route: tcc_top_first_route.rst

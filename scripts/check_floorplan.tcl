@@ -52,9 +52,17 @@ foreach {name orient column} $plan {
   set box [$inst getBBox]
   verdict "north strip $name" [expr {[um [$box yMax]] <= $target(strip_edge) + 1e-6}] \
     [format "top at %.3f um, strip from %.3f um" [um [$box yMax]] $target(strip_edge)]
+  # A record column stands at the core's edge, moved inward by less than one
+  # joint period of the M3 and M5 tracks (0.144 um) to put its pins on them.
   switch $column {
-    west { verdict "column $name" [expr {[$box xMin] == [$core xMin]}] "west edge at [um [$box xMin]] um" }
-    east { verdict "column $name" [expr {[$box xMax] == [$core xMax]}] "east edge at [um [$box xMax]] um" }
+    west {
+      set inset [um [expr {[$box xMin] - [$core xMin]}]]
+      verdict "column $name" [expr {$inset >= 0 && $inset < 0.144}] [format "west edge %.3f um inside the core's" $inset]
+    }
+    east {
+      set inset [um [expr {[$core xMax] - [$box xMax]}]]
+      verdict "column $name" [expr {$inset >= 0 && $inset < 0.144}] [format "east edge %.3f um inside the core's" $inset]
+    }
   }
 }
 verdict "macro count" [expr {[llength $macros] == 6 && $found == 6}] "[llength $macros] macros"

@@ -2,29 +2,37 @@
 
 BANK_DIR := $(BUILD)/tcc_bank
 BANK_LOGS := $(BANK_DIR)/logs
-DEPTH ?= 8
+DEPTH ?= 10
 BANK_RTL := rtl/tcc_pkg.sv rtl/tcc_bank.sv rtl/tcc_bank_inq.sv rtl/tcc_bank_walkq.sv rtl/tcc_bank_expq.sv \
   rtl/tcc_preagg.sv rtl/tcc_rmw.sv rtl/tcc_sram_256x128.sv rtl/tcc_sram_256x64.sv rtl/tcc_clock_gate.sv rtl/tcc_sync.sv
 BANK_SDC := constraints/tcc_bank.sdc
 BANK_MACROS := fakeram_256x128 fakeram_256x64
 BANK_SCAN_CHAINS ?= 8
 BANK_UTILIZATION ?= 0.53
-BANK_CELL_AREA ?= 4224
+BANK_CELL_AREA ?= 4777
 BANK_PLACE_DENSITY ?= 0.62
+# The write registers feed both ways' macros, so their nets pass under the tag
+# column: its foot stands at the top of the planned 20 to 30 um.
+BANK_TAG_FOOT ?= 28
+# soft blockages at the channels' mouths beside the tag column, and placement
+# that swells cells where routes crowd
+BANK_MOUTH_LENGTH ?= 10
+BANK_PLACE_OPTIONS ?= -routability_driven -routability_target_rc_metric 0.8 -routability_max_inflation_ratio 4
 BANK_EQUIV_SECONDS ?= 600
 
 BANK_SYNTH := $(BANK_DIR)/1_synth/tcc_bank.v
 BANK_LAYOUT_ENV = FLOW_PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DESIGN=tcc_bank FLOW_BUILD=$(BANK_DIR) \
   FLOW_THREADS=$(THREADS) FLOW_MACROS="$(BANK_MACROS)" FLOW_NETLIST=$(BANK_SYNTH) FLOW_SDC=$(BANK_SDC) \
-  BANK_UTILIZATION=$(BANK_UTILIZATION) BANK_CELL_AREA=$(BANK_CELL_AREA) \
+  BANK_UTILIZATION=$(BANK_UTILIZATION) BANK_CELL_AREA=$(BANK_CELL_AREA) BANK_TAG_FOOT=$(BANK_TAG_FOOT) \
+  BANK_MOUTH_LENGTH=$(BANK_MOUTH_LENGTH) BANK_PLACE_OPTIONS="$(BANK_PLACE_OPTIONS)" \
   BANK_PLACE_DENSITY=$(BANK_PLACE_DENSITY) BANK_SCAN_CHAINS=$(BANK_SCAN_CHAINS)
 
 $(BANK_DIR)/settings/synth.txt: FORCE
 	$(call settings,DEPTH=$(DEPTH) VTS=$(ASAP7_VTS) DONT_USE=$(DONT_USE) THREADS=$(THREADS))
 $(BANK_DIR)/settings/floorplan.txt: FORCE
-	$(call settings,UTILIZATION=$(BANK_UTILIZATION) CELL_AREA=$(BANK_CELL_AREA))
+	$(call settings,UTILIZATION=$(BANK_UTILIZATION) CELL_AREA=$(BANK_CELL_AREA) TAG_FOOT=$(BANK_TAG_FOOT) MOUTH=$(BANK_MOUTH_LENGTH))
 $(BANK_DIR)/settings/place.txt: FORCE
-	$(call settings,DENSITY=$(BANK_PLACE_DENSITY) CHAINS=$(BANK_SCAN_CHAINS))
+	$(call settings,DENSITY=$(BANK_PLACE_DENSITY) CHAINS=$(BANK_SCAN_CHAINS) OPTIONS=$(BANK_PLACE_OPTIONS))
 
 # 1 synthesis
 $(BANK_SYNTH): $(call hashes,$(BANK_RTL) $(BANK_SDC) tools/synth.tcl) $(BANK_DIR)/settings/synth.txt
@@ -53,14 +61,59 @@ $(BANK_DIR)/5_2_scan_stitch.def: $(call bank_stage_inputs,scan_stitch,$(BANK_DIR
 $(BANK_DIR)/5_3_place.def: $(call bank_stage_inputs,detail_place,$(BANK_DIR)/5_2_scan_stitch.def)
 	$(call timed,$(BANK_LOGS),5_3_place) env $(BANK_LAYOUT_ENV) $(call run_layout,flow/bank/detail_place.tcl,$(BANK_LOGS)/5_3_place.log)
 
+# 7 clock tree and repair, 8 global route and repair, 9 detailed route,
+# 10 fill and extraction, 11 ECO on the routed bank; repair looks at the slow
+# and the fast corner together
+BANK_CLOCK_LAYERS ?= M4-M5
+BANK_ROUTE_ENV = $(BANK_LAYOUT_ENV) FLOW_CORNERS="SS FF" FLOW_CLOCK_LAYERS=$(BANK_CLOCK_LAYERS)
+$(BANK_DIR)/settings/route.txt: FORCE
+	$(call settings,CLOCK_LAYERS=$(BANK_CLOCK_LAYERS))
+$(BANK_DIR)/7_cts.def: $(call bank_stage_inputs,cts,$(BANK_DIR)/5_3_place.def) $(BANK_DIR)/settings/route.txt
+	$(call timed,$(BANK_LOGS),7_cts) env $(BANK_ROUTE_ENV) $(call run_layout,flow/bank/cts.tcl,$(BANK_LOGS)/7_cts.log)
+	@grep '^cts:' $(BANK_LOGS)/7_cts.log | tail -4
+$(BANK_DIR)/8_global_route.def: $(call bank_stage_inputs,global_route,$(BANK_DIR)/7_cts.def $(LAYOUT_HOOKS)) $(BANK_DIR)/settings/route.txt
+	$(call timed,$(BANK_LOGS),8_global_route) env $(BANK_ROUTE_ENV) $(call run_layout,flow/bank/global_route.tcl,$(BANK_LOGS)/8_global_route.log)
+	@cat $(BANK_DIR)/8_global_route/summary.txt
+$(BANK_DIR)/9_detail_route.def: $(call bank_stage_inputs,detail_route,$(BANK_DIR)/8_global_route.def) $(BANK_DIR)/settings/route.txt
+	$(call timed,$(BANK_LOGS),9_detail_route) env $(BANK_ROUTE_ENV) $(call run_layout,flow/bank/detail_route.tcl,$(BANK_LOGS)/9_detail_route.log)
+	@grep '^detail_route:' $(BANK_LOGS)/9_detail_route.log
+$(BANK_DIR)/10_fill.def: $(call bank_stage_inputs,fill,$(BANK_DIR)/9_detail_route.def) $(BANK_DIR)/settings/route.txt
+	$(call timed,$(BANK_LOGS),10_fill) env $(BANK_ROUTE_ENV) $(call run_layout,flow/bank/fill.tcl,$(BANK_LOGS)/10_fill.log)
+	@grep '^fill:' $(BANK_LOGS)/10_fill.log
+$(BANK_DIR)/final.def $(BANK_DIR)/final.v $(BANK_DIR)/final.spef &: $(call bank_stage_inputs,eco,$(BANK_DIR)/10_fill.def $(LAYOUT_HOOKS)) \
+    $(BANK_DIR)/settings/route.txt
+	$(call timed,$(BANK_LOGS),11_eco) env $(BANK_ROUTE_ENV) $(call run_layout,flow/bank/eco.tcl,$(BANK_LOGS)/11_eco.log)
+	@grep '^eco:' $(BANK_LOGS)/11_eco.log
+
+# GDS from the final database, the kit's cells kept as instances
+GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+BANK_GDS_ENV = GDS_DEF=$(BANK_DIR)/final.def GDS_OUT=$(BANK_DIR)/final.gds \
+  GDS_TECH=$(PLATFORM_DIR)/KLayout/asap7.lyt GDS_EMPTY="$(BANK_MACROS)" \
+  GDS_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(foreach macro,$(BANK_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)" \
+  GDS_CELLS="$(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)"
+$(BANK_DIR)/final.gds: $(call hashes,$(BANK_DIR)/final.def flow/common/gds.py)
+	$(call timed,$(BANK_LOGS),gds) env $(BANK_GDS_ENV) $(GDS_PYTHON) flow/common/gds.py > $(BANK_LOGS)/gds.log 2>&1 || { cat $(BANK_LOGS)/gds.log; exit 1; }
+	@tail -1 $(BANK_LOGS)/gds.log
+
 # 6 timing at the slow corner
 $(BANK_DIR)/6_timing/summary.txt: $(call bank_stage_inputs,timing,$(BANK_DIR)/5_3_place.def)
 	$(call timed,$(BANK_LOGS),6_timing) env $(BANK_LAYOUT_ENV) $(call run_layout,flow/bank/timing.tcl,$(BANK_LOGS)/6_timing.log)
 	@cat $@
 
-# abstract of the placed bank for the top's floorplan
-$(BANK_DIR)/tcc_bank.lef: $(call bank_stage_inputs,abstract,$(BANK_DIR)/5_3_place.def)
-	$(call timed,$(BANK_LOGS),abstract) env $(BANK_LAYOUT_ENV) $(call run_layout,flow/bank/abstract.tcl,$(BANK_LOGS)/abstract.log)
+# Views for the top: the abstract and one Liberty file a corner, from the
+# routed bank, or from the placed bank with BANK_VIEW_SOURCE=5_3_place.
+BANK_VIEW_SOURCE ?= final
+BANK_VIEW_SPEF = $(if $(filter final,$(BANK_VIEW_SOURCE)),$(BANK_DIR)/final.spef,none)
+BANK_VIEW_ENV = BANK_VIEW_SOURCE=$(BANK_VIEW_SOURCE) BANK_VIEW_SPEF=$(BANK_VIEW_SPEF)
+$(BANK_DIR)/settings/views.txt: FORCE
+	$(call settings,SOURCE=$(BANK_VIEW_SOURCE))
+$(BANK_DIR)/tcc_bank.lef: $(call bank_stage_inputs,abstract,$(BANK_DIR)/$(BANK_VIEW_SOURCE).def) $(BANK_DIR)/settings/views.txt
+	$(call timed,$(BANK_LOGS),abstract) env $(BANK_LAYOUT_ENV) $(BANK_VIEW_ENV) $(call run_layout,flow/bank/abstract.tcl,$(BANK_LOGS)/abstract.log)
+$(BANK_DIR)/tcc_bank_%.lib: $(call bank_stage_inputs,views,$(BANK_DIR)/$(BANK_VIEW_SOURCE).def $(filter-out none,$(BANK_VIEW_SPEF))) \
+    $(BANK_DIR)/settings/views.txt
+	$(call timed,$(BANK_LOGS),views_$*) env $(BANK_LAYOUT_ENV) $(BANK_VIEW_ENV) FLOW_CORNER=$* \
+	  $(call run_layout,flow/bank/views.tcl,$(BANK_LOGS)/views_$*.log)
+BANK_VIEWS := $(BANK_DIR)/tcc_bank.lef $(foreach corner,SS TT FF,$(BANK_DIR)/tcc_bank_$(corner).lib)
 
 # equivalence of the stitched netlist with the RTL, scan held off
 BANK_EQUIV := $(BANK_DIR)/equiv
@@ -105,8 +158,8 @@ BANK_EARLY_DEF ?= $(BANK_DIR)/5_2_scan_stitch.def
 bank-early: $(BANK_EARLY_DEF)
 	signoff run signoff/tcc_bank.toml --early $< --out $(BANK_DIR)/early
 
-.PHONY: bank-synth bank-floorplan bank-pdn bank-scan-swap bank-global-place bank-stitch bank-place bank-timing \
-  bank-equiv bank-check-floorplan bank-check-floorplan-broken bank-picture bank-abstract bank-early ci-bank
+.PHONY: bank-synth bank-floorplan bank-pdn bank-scan-swap bank-global-place bank-stitch bank-place bank-cts bank-global-route bank-detail-route bank-fill bank-final bank-gds bank bank-timing \
+  bank-equiv bank-check-floorplan bank-check-floorplan-broken bank-picture bank-abstract bank-views bank-early ci-bank
 bank-synth: $(BANK_DIR)/synth.v
 bank-floorplan: $(BANK_DIR)/2_floorplan.def
 bank-pdn: $(BANK_DIR)/3_pdn.def
@@ -114,11 +167,19 @@ bank-scan-swap: $(BANK_DIR)/4_scan_swap.def
 bank-global-place: $(BANK_DIR)/5_1_global_place.def
 bank-stitch: $(BANK_DIR)/5_2_scan_stitch.def
 bank-place: $(BANK_DIR)/5_3_place.def
+bank-cts: $(BANK_DIR)/7_cts.def
+bank-global-route: $(BANK_DIR)/8_global_route.def
+bank-detail-route: $(BANK_DIR)/9_detail_route.def
+bank-fill: $(BANK_DIR)/10_fill.def
+bank-final: $(BANK_DIR)/final.def
+bank-gds: $(BANK_DIR)/final.gds
+bank: $(BANK_DIR)/synth.v $(BANK_DIR)/final.gds $(BANK_VIEWS)
 bank-timing: $(BANK_DIR)/6_timing/summary.txt
 bank-equiv: $(BANK_EQUIV)/passed
 bank-check-floorplan: $(BANK_DIR)/check_floorplan.passed
 bank-picture: doc/tcc_bank_placed.png
 bank-abstract: $(BANK_DIR)/tcc_bank.lef
+bank-views: $(BANK_VIEWS)
 
 # continuous integration: the bank through global placement and scan
 # stitching, its checks, and the proof of that netlist against the RTL

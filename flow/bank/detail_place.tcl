@@ -4,7 +4,9 @@ flow_load 5_2_scan_stitch
 set_dont_use $flow_dont_use
 estimate_parasitics -placement
 
-# design rules first: this also builds the buffer tree of scan_en
+# a buffer at every port that switches, then the design rules, which also
+# build the buffer tree of scan_en
+buffer_ports -inputs -outputs
 repair_design
 detailed_placement
 

@@ -82,6 +82,9 @@ set west_x $margin
 set tag_x [snap_down [expr {$west_x + $record_width + $channel}] $macro_step_x]
 set east_sites [expr {int(floor(($tag_x + $tag_width + $channel + $record_width - $margin) / $site_width + 1e-9))}]
 set core_width [expr {$east_sites * $site_width}]
+# height again from the width on the site grid, to the nearest row, so that
+# the measured cell area lands on the target utilization
+set core_height [expr {max($least_height, round($core_area / $core_width / $row_height) * $row_height)}]
 set east_x [expr {$margin + $core_width - $record_width}]
 set strip [strip_depth $core_width $core_height]
 set die_width [expr {$core_width + 2 * $margin}]
@@ -93,6 +96,50 @@ source $flow_platform/openRoad/make_tracks.tcl
 set strip_edge [expr {$margin + $core_height - $strip}]
 puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um, north strip %.3f um (second revision edge at y %.3f)" \
   $core_width $core_height $die_width $die_height $strip $strip_edge]
+
+# The SRAM pins are 24 nm wide on M4 at the macro's edge. The router reaches
+# a pin well only where an M3 and an M5 track both cross it near its middle,
+# so each column moves by a few nanometres until they do: the west column
+# east, the east column west, the tag column either way.
+proc pin_column_on_tracks {edge_lo edge_hi} {
+  set inset [expr {($edge_hi - $edge_lo) / 4}]
+  foreach layer {M3 M5} {
+    set grid [$::block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+    set hit 0
+    foreach x [$grid getGridX] {
+      if {$x >= $edge_lo + $inset && $x <= $edge_hi - $inset} { set hit 1; break }
+    }
+    if {!$hit} { return 0 }
+  }
+  return 1
+}
+proc align_column {name x pin_offsets steps} {
+  set origin [expr {round($x * $::dbu)}]
+  foreach step $steps {
+    set fits 1
+    foreach offset $pin_offsets {
+      set lo [expr {$origin + $step + $offset}]
+      if {![pin_column_on_tracks $lo [expr {$lo + $::pin_width}]]} { set fits 0; break }
+    }
+    if {$fits} { return [expr {($origin + $step) / double($::dbu)}] }
+  }
+  error "floorplan: no place where the pins of the $name column meet the M3 and M5 tracks"
+}
+set record_master [$macro(rec0a) getMaster]
+set pin_width [[[lindex [[$record_master findMTerm {rd_out[0]}] getMPins] 0] getBBox] dx]
+set record_dbu [$record_master getWidth]
+set tag_dbu [[$macro(tag0) getMaster] getWidth]
+set up {}
+set down {}
+set both {}
+for {set step 0} {$step <= 144} {incr step} {
+  lappend up $step
+  lappend down [expr {-$step}]
+  lappend both $step [expr {-$step}]
+}
+set west_x [align_column west $west_x [list [expr {$record_dbu - $pin_width}]] $up]
+set east_x [align_column east $east_x {0} $down]
+set tag_x [align_column tag $tag_x [list 0 [expr {$tag_dbu - $pin_width}]] $both]
 
 # Record macros: way 0 on the west edge with pins to the east (MY), way 1 on
 # the east edge with pins to the west (R0); a above b.
@@ -106,12 +153,32 @@ place_macro -macro_name [$macro(rec1b) getName] -location [list $east_x $high_y]
 # Tag macros: a middle column whose foot stands above the south edge, so that
 # both channels meet below it; way 0's pins face west, way 1's east.
 set tag_y [snap_up [expr {$margin + [flow_env BANK_TAG_FOOT 22.0]}] $macro_step_y]
-set tag_upper_y [expr {$tag_y + [snap_up $tag_height $macro_step_y]}]
+# The upper tag stands five M4 tracks above the lower one, so that a wire to
+# its lowest pin keeps clear of the lower macro; the gap is closed to routing
+# below, so that no wire crosses the column there.
+set tag_gap 0.240
+set tag_upper_y [expr {$tag_y + [snap_up $tag_height 0.048] + $tag_gap}]
 place_macro -macro_name [$macro(tag0) getName] -location [list $tag_x $tag_y] -orientation R0 -exact
 place_macro -macro_name [$macro(tag1) getName] -location [list $tag_x $tag_upper_y] -orientation MY -exact
 foreach name [array names macro] { $macro($name) setPlacementStatus FIRM }
+
+# The gaps between the macros of each column are closed to routing, short of
+# the pin edges, so that no wire crosses a column through them. A wire to the
+# lowest pin of the upper macro breaks the spacing to a closure that reaches
+# the pin edge.
+set gap_inset 0.2
+proc close_gap {x_lo x_hi y_lo y_hi} {
+  foreach layer {M1 M2 M3 M4} {
+    odb::dbObstruction_create $::block [[ord::get_db_tech] findLayer $layer] \
+      [expr {round(($x_lo + $::gap_inset) * $::dbu)}] [expr {round($y_lo * $::dbu)}] \
+      [expr {round(($x_hi - $::gap_inset) * $::dbu)}] [expr {round($y_hi * $::dbu)}]
+  }
+}
+close_gap $tag_x [expr {$tag_x + $tag_width}] [expr {$tag_upper_y - $tag_gap}] $tag_upper_y
+close_gap $west_x [expr {$west_x + $record_width}] [expr {$low_y + $record_height}] $high_y
+close_gap $east_x [expr {$east_x + $record_width}] [expr {$low_y + $record_height}] $high_y
 checks_macros {R0 MY} $strip_edge
-puts [format "floorplan: channels %.3f and %.3f um" \
+puts [format "floorplan: columns at x %.3f, %.3f and %.3f um, channels %.3f and %.3f um" $west_x $tag_x $east_x \
   [expr {$tag_x - $west_x - $record_width}] [expr {$east_x - $tag_x - $tag_width}]]
 
 # halos: hard placement blockages around each macro, so that no cell stands
@@ -122,6 +189,24 @@ foreach name [array names macro] {
   set hy [expr {round($halo_y * $dbu)}]
   odb::dbBlockage_create $block [expr {[$box xMin] - $hx}] [expr {[$box yMin] - $hy}] \
     [expr {[$box xMax] + $hx}] [expr {[$box yMax] + $hy}]
+}
+
+# Each channel meets the rest of the core only at the tag column's foot and
+# top, and the wires of both ways crowd through these mouths. Soft blockages
+# keep global placement out of them, to leave the router its tracks; repair
+# and legalization may still put cells there.
+set mouth [flow_env BANK_MOUTH_LENGTH 10.0]
+set tag_foot_y [um [[$macro(tag0) getBBox] yMin]]
+set tag_top_y [um [[$macro(tag1) getBBox] yMax]]
+set channels [list \
+  [expr {[um [[$macro(rec0a) getBBox] xMax]] + $halo_x}] [expr {[um [[$macro(tag0) getBBox] xMin]] - $halo_x}] \
+  [expr {[um [[$macro(tag0) getBBox] xMax]] + $halo_x}] [expr {[um [[$macro(rec1a) getBBox] xMin]] - $halo_x}]]
+if {$mouth > 0} {
+  foreach {x_lo x_hi} $channels {
+    foreach y [list $tag_foot_y $tag_top_y] {
+      create_blockage -region [list $x_lo [expr {$y - $mouth / 2}] $x_hi [expr {$y + $mouth / 2}]] -soft
+    }
+  }
 }
 
 # taps, with rows kept clear of the macros by the halo

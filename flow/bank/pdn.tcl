@@ -11,11 +11,13 @@ set_voltage_domain -power VDD -ground VSS
 # Core grid: rails on M1 and M2, M3 straps in the cell area and M5 straps over
 # everything, the M5 straps being the supply pins that the top reaches. Both
 # strap layers drop to the M2 rails, so no M4 is used in the cell area.
+# The M5 straps end at the core's edge, so that the signal pins on the north
+# and south edges can take any M5 track without touching a supply.
 define_pdn_grid -name core -pins M5
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M3 -width 0.090 -pitch 5.400 -offset 2.700
-add_pdn_stripe -grid core -layer M5 -width 0.120 -pitch 5.400 -offset 1.350 -extend_to_boundary
+add_pdn_stripe -grid core -layer M5 -width 0.120 -pitch 5.400 -offset 1.350
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M3}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -27,6 +29,7 @@ add_pdn_connect -grid sram -layers {M4 M5}
 pdngen
 
 checks_supplies $flow_build/3_pdn
+checks_pins_clear
 
 flow_save 3_pdn
 flow_stage_end pdn

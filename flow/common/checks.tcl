@@ -88,3 +88,45 @@ proc checks_supplies {report_prefix} {
   }
   puts "checks: supply pins connected, grids whole"
 }
+
+# No signal pin of the block touches a supply shape on its own layer, or comes
+# closer to one than the layer's spacing.
+proc checks_pins_clear {} {
+  set block [ord::get_db_block]
+  set supplies {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} continue
+        dict lappend supplies [[$box getTechLayer] getName] \
+          [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$net getName]]
+      }
+    }
+  }
+  set faults {}
+  set pins 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        incr pins
+        set layer [$box getTechLayer]
+        set name [$layer getName]
+        if {![dict exists $supplies $name]} continue
+        set gap [$layer getSpacing]
+        foreach shape [dict get $supplies $name] {
+          lassign $shape lx ly ux uy net
+          if {[$box xMin] - $gap < $ux && $lx < [$box xMax] + $gap && [$box yMin] - $gap < $uy && $ly < [$box yMax] + $gap} {
+            lappend faults "[$bterm getName] on $name near $net"
+            break
+          }
+        }
+      }
+    }
+  }
+  if {[llength $faults]} {
+    error "pins: [llength $faults] signal pins touch a supply, such as [lrange $faults 0 4]"
+  }
+  puts "checks: $pins signal pin shapes clear of the supplies"
+}

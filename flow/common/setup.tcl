@@ -49,9 +49,18 @@ proc flow_lef_files {} {
   return $files
 }
 
+# Stages that repair both corners name them in FLOW_CORNERS, slow first.
+set flow_corners [flow_env FLOW_CORNERS $flow_corner]
 proc flow_read_libraries {} {
   foreach lef [flow_lef_files] { read_lef $lef }
-  foreach lib [flow_liberty_files $::flow_corner] { read_liberty $lib }
+  if {[llength $::flow_corners] == 1} {
+    foreach lib [flow_liberty_files $::flow_corners] { read_liberty $lib }
+    return
+  }
+  define_corners {*}$::flow_corners
+  foreach corner $::flow_corners {
+    foreach lib [flow_liberty_files $corner] { read_liberty -corner $corner $lib }
+  }
 }
 
 # timing setup after the design is loaded
@@ -62,6 +71,12 @@ proc flow_read_constraints {} {
   checks_strict_queries
   read_sdc [flow_env FLOW_SDC]
   source $::flow_platform/setRC.tcl
+  # clock wires on the layers that FLOW_CLOCK_LAYERS names, where the tree's trunks are routed
+  set layers [flow_env FLOW_CLOCK_LAYERS none]
+  if {$layers ne "none"} {
+    set_wire_rc -clock -layers [split $layers -]
+    set_routing_layers -clock $layers
+  }
 }
 
 # load the checkpoint of an earlier stage
@@ -80,6 +95,15 @@ proc flow_save {name} {
 
 # cells that synthesis and repair must not use
 set flow_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* SDF* ICG*}
+
+# markers in a report of the router's checker
+proc flow_route_violations {report} {
+  if {![file exists $report]} { return 0 }
+  set stream [open $report]
+  set count [regexp -all -line {^violation type} [read $stream]]
+  close $stream
+  return $count
+}
 
 # time
 proc flow_stage_start {} { set ::flow_start [clock milliseconds] }

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/settings.tcl
+source [flow_env FLOW_HOOKS]
 flow_stage_start
 top_load_corners 7_route
 top_read_constraints_after_tree
@@ -26,14 +27,12 @@ eco_figures $reports/8_eco_before.txt
 # The routed tree spreads the registers over about 110 ps at the slow corner, against the 25 ps that it
 # was built to, mostly in deep branches behind clock gates, and the port registers must lie within
 # 47 ps of the mean. The standing tree is evened out on the routed wires first.
-repair_clock_tree -max_skew 30 -judge_by skew -rounds 2 -extract_args [list -ext_model_file $rules] \
-    -route_args [list -output_drc $reports/8_eco_clock_drc.rpt]
+layout_balance_routed_clock_tree 30 $rules $reports/8_eco_clock_drc.rpt
 eco_figures $reports/8_eco_clock.txt
 
 # the last setup, hold and limit misses, mended on extracted parasitics of the routed metal, with the
 # changed nets routed again and each round undone where it loses
-repair_routed_timing -rounds 3 -setup_margin 5 -hold_margin 3 -extract_args [list -ext_model_file $rules -exact] \
-    -repair_args [list -skip_last_gasp] -route_args [list -output_drc $reports/8_eco_route_drc.rpt]
+layout_repair_routed 3 5 3 $rules $reports/8_eco_route_drc.rpt
 eco_figures $reports/8_eco_after.txt
 puts "eco: [check_antennas -report_file $reports/8_eco_antenna.rpt] antenna violations"
 

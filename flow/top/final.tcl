@@ -1,4 +1,5 @@
 source [file dirname [info script]]/settings.tcl
+source [flow_env FLOW_HOOKS]
 flow_stage_start
 top_load_corners [flow_env TOP_FINAL_FROM 7_route]
 top_read_constraints_after_tree
@@ -201,6 +202,6 @@ if {$bank_gds eq "none"} {
 } else {
     lappend gds_files $bank_gds
 }
-write_gds -tech $flow_platform/KLayout/asap7.lyt -cells $gds_files -allow_empty $empty $flow_build/final.gds
+layout_write_gds $flow_platform/KLayout/asap7.lyt $gds_files $empty $flow_build/final.gds
 
 flow_stage_end final

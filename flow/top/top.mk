@@ -91,11 +91,11 @@ $(TOP_DIR)/6_cts.def: $(call top_late_inputs,cts,$(TOP_DIR)/5_3_place.def)
 $(TOP_DIR)/7_route.def: $(call top_late_inputs,route,$(TOP_DIR)/6_cts.def)
 	$(call timed,$(TOP_LOGS),7_route) env $(TOP_LAYOUT_ENV) $(call run_layout,flow/top/route.tcl,$(TOP_LOGS)/7_route.log)
 	@cat $(TOP_DIR)/reports/7_global_route_summary.txt
-$(TOP_DIR)/8_eco.def: $(call top_late_inputs,eco,$(TOP_DIR)/7_route.def)
+$(TOP_DIR)/8_eco.def: $(call top_late_inputs,eco,$(TOP_DIR)/7_route.def $(LAYOUT_HOOKS))
 	$(call timed,$(TOP_LOGS),8_eco) env $(TOP_LAYOUT_ENV) $(call run_layout,flow/top/eco.tcl,$(TOP_LOGS)/8_eco.log)
 	@cat $(TOP_DIR)/reports/8_eco_before.txt $(TOP_DIR)/reports/8_eco_after.txt
 # sign-off compares the final netlist with synth.v, so the final stage keeps the copy current
-$(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.gds &: $(call top_late_inputs,final,$(TOP_DIR)/8_eco.def) $(top_bank_gds) \
+$(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.gds &: $(call top_late_inputs,final,$(TOP_DIR)/8_eco.def $(LAYOUT_HOOKS)) $(top_bank_gds) \
     | $(TOP_DIR)/synth.v
 	$(call timed,$(TOP_LOGS),final) env $(TOP_LAYOUT_ENV) TOP_FINAL_FROM=8_eco $(call run_layout,flow/top/final.tcl,$(TOP_LOGS)/final.log)
 	@cat $(TOP_DIR)/reports/8_final_summary.txt $(TOP_DIR)/reports/8_final_bank_clock.txt

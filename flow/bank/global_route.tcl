@@ -1,0 +1,71 @@
+source [file dirname [info script]]/../common/setup.tcl
+source [flow_env FLOW_HOOKS]
+flow_stage_start
+set ::clock_tree_built 1
+flow_load 7_cts
+set_propagated_clock [all_clocks]
+set_dont_use $flow_dont_use
+set out $flow_build/8_global_route
+file mkdir $out
+file delete -force $out/congestion_first.rpt $out/congestion.rpt
+
+# route on M2 to M5; overflow is reported and stops the stage below
+global_route -allow_congestion -congestion_report_file $out/congestion_first.rpt
+
+# The routed clock wires move the branches behind the clock gates apart:
+# even the tree out on them before any data path is repaired.
+estimate_parasitics -global_routing
+report_clock_skew -digits 1 > $out/skew_first.rpt
+global_route -start_incremental
+layout_balance_clock_tree [flow_env BANK_CLOCK_SLEW 45] [flow_env BANK_CLOCK_SKEW 30]
+detailed_placement
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
+report_clock_skew -digits 1 > $out/skew_balanced.rpt
+
+# repair on global-route wires, then route what moved
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin [flow_env BANK_SETUP_MARGIN 10]
+repair_timing -hold -hold_margin [flow_env BANK_HOLD_MARGIN 5] -max_buffer_percent 5
+detailed_placement
+global_route -end_incremental -allow_congestion
+
+# The new buffers move routes again, mostly around the macro columns: a
+# second round for the setup ends that this left behind.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin [flow_env BANK_SETUP_MARGIN 10]
+repair_timing -hold -hold_margin 0
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion.rpt
+check_placement -verbose
+
+# overflow: gcell edges over capacity in the last report
+set overflow 0
+if {[file exists $out/congestion.rpt]} {
+  set stream [open $out/congestion.rpt]
+  foreach line [split [read $stream] \n] { if {[string match "violation type:*" $line]} { incr overflow } }
+  close $stream
+}
+
+estimate_parasitics -global_routing
+report_clock_skew -digits 1 > $out/skew.rpt
+set summary [open $out/summary.txt w]
+foreach corner $flow_corners {
+  report_checks -corner $corner -path_delay max -group_path_count 20 -format end -digits 1 > $out/setup_$corner.rpt
+  report_checks -corner $corner -path_delay min -group_path_count 20 -format end -digits 1 > $out/hold_$corner.rpt
+  puts $summary [format "%s wns_ps %.1f tns_ps %.1f hold_ps %.1f" $corner \
+    [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] [worst_slack -corner $corner -min]]
+}
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $out/setup_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/design_rules.rpt
+puts $summary "overflow $overflow"
+close $summary
+puts "global_route: overflow $overflow"
+
+flow_save 8_global_route
+flow_stage_end global_route
+if {$overflow > 0 && ![flow_env BANK_ALLOW_OVERFLOW 0]} {
+  error "global_route: $overflow gcell edges over capacity"
+}

@@ -1,0 +1,26 @@
+source [file dirname [info script]]/../common/setup.tcl
+flow_stage_start
+
+# one corner a session, so that each view keeps its own clock-to-output
+set source [flow_env BANK_VIEW_SOURCE]
+set spef [flow_env BANK_VIEW_SPEF none]
+set ::env(VIEW_NO_DRIVERS) 1
+flow_read_libraries
+read_db $flow_build/$source.odb
+
+# A routed bank is timed on its extracted wires with the tree propagated, a
+# placed one on estimates with an ideal clock.
+if {$spef ne "none"} {
+  read_spef $spef
+  set ::clock_tree_built 1
+  flow_read_constraints
+  set_propagated_clock [all_clocks]
+} else {
+  flow_read_constraints
+  estimate_parasitics -placement
+}
+
+write_timing_model -library_name tcc_bank_$flow_corner -cell_name tcc_bank $flow_build/tcc_bank_$flow_corner.lib
+report_checks -path_delay min_max -format end -group_path_count 5 -digits 1
+
+flow_stage_end views_$flow_corner
