@@ -12,7 +12,7 @@ TOOLS_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
 run_synthesis = $(SYNTH_TOOL) $(TOOLS_DIR)synth.tcl > $(1) 2>&1
 
 # $(call run_layout,SCRIPT,LOG): one layout stage script
-run_layout = FLOW_HOOKS=$(abspath $(TOOLS_DIR)hooks/layout.tcl) $(LAYOUT_TOOL) -exit $(1) > $(2) 2>&1
+run_layout = env FLOW_HOOKS=$(abspath $(TOOLS_DIR)hooks/layout.tcl) $(LAYOUT_TOOL) -exit $(1) > $(2) 2>&1
 LAYOUT_HOOKS := $(TOOLS_DIR)hooks/layout.tcl
 
 # $(call run_reference,TOP,LIBS,SOURCES,OUT,LOG): word-level reference of the RTL without its scan outputs
