@@ -74,7 +74,13 @@ ci-signoff:
 	  echo "signoff $$level: $(CI_SIGNOFF_GROUPS)"; \
 	  signoff run signoff/$$level.toml --only $(CI_SIGNOFF_GROUPS) || exit 1; \
 	done
-ci: ci-signoff ci-bank bank-early $(if $(wildcard flow/top/top.mk),top-early)
+ci: ci-signoff ci-bank bank-early ci-top-early
+
+# the top is synthesized with the bank as a black box, since the bank's views
+# come from its routed layout, which continuous integration does not build
+.PHONY: ci-top-early
+ci-top-early:
+	$(MAKE) top-early TOP_BANK_LIB=none
 
 -include flow/top/top.mk
 -include scripts/signoff/signoff.mk

@@ -28,7 +28,14 @@ foreach bank $banks { read_spef -path $bank [setting FLAT_BANK_SPEF] }
 read_sdc [setting FLAT_SDC]
 
 # Before the clock trees exist the clocks stay ideal, and no skew can be measured.
-if {$clocks eq "propagated"} { set_propagated_clock [all_clocks] }
+# Behind the trees the constraints are read again, so that port delays count
+# from the registers' mean clock arrival as sign-off counts them.
+if {$clocks eq "propagated"} {
+  set_propagated_clock [all_clocks]
+  set ::clock_tree_built 1
+  read_sdc [setting FLAT_SDC]
+  set_propagated_clock [all_clocks]
+}
 note "session mode $mode corner $corner clocks $clocks"
 report_parasitic_annotation
 
