@@ -34,6 +34,11 @@ run                                     date        stage reached          WNS p
 `tcc_top_first_route`_ placement        2026-12-25  placement, bank view   +26.2     0          +0.5     --        --    4,926
 `tcc_top_first_route`_ margin 8.64      2026-12-25  global route           --        --         --       232       --    --
 `tcc_top_first_route`_ margin 12.96     2026-12-25  ECO, placed-bank view  +54.7     0          +4.9 FF  0         0     6,736
+`tcc_top_routed_bank_views`_ 44 um      2026-12-25  ECO, routed-bank view  +23.5     0          +4.9 FF  0         0     6,523
+`tcc_top_routed_bank_views`_ 70 um      2026-12-25  ECO, GDS               +4.7      0          +3.4 FF  0         0     6,401
+`tcc_top_signoff`_ first                2026-12-25  sign-off               +4.9      0          +3.7     0         0     --
+`signoff_final`_ tcc_bank               2026-12-25  sign-off               +13.6     0          +6.8 FF  0         0     5,180
+`signoff_final`_ tcc_top                2026-12-25  sign-off               -110.4    -110.4     met      0         0     --
 ======================================  ==========  =====================  ========  =========  =======  ========  ====  ========
 
 DRC is not counted before detailed routing, and from routing on it is the router checker's marker
@@ -60,3 +65,7 @@ marked FF. The top's rows rest on a stand-in or on the placed bank's abstract an
 .. _tcc_top_power_grid: tcc_top_power_grid.rst
 .. _tcc_top_setup_repair: tcc_top_setup_repair.rst
 .. _tcc_top_first_route: tcc_top_first_route.rst
+.. _tcc_top_routed_bank_views: tcc_top_routed_bank_views.rst
+.. _tcc_top_signoff: tcc_top_signoff.rst
+.. _signoff_final: signoff_final.rst
+

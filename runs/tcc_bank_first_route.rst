@@ -68,7 +68,7 @@ Timing
 
 Setup at global route stays short on the bypass compare (``u_rmw.bypass_set`` and ``write_tag`` to
 ``read_hit``), whose wires go round the tag column: -121 to -181 ps on one or two ends. The ECO stage
-(``repair_routed_timing`` on extracted wires, fillers taken out and put back) closes them.
+(repair on extracted wires by the layout hook of the tool layer, fillers taken out and put back) closes them.
 
 ==================================  ===============  ===============
 figure                              before ECO       after ECO

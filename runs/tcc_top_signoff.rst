@@ -25,7 +25,7 @@ The routed tree spread the core registers over 375 to 519 ps at the slow corner,
 built to 20 ps. Setup repair had bought slack on the update link by moving the clocks of the
 ingress's skid and head registers (its last gasp, which also changes the clock tree), and one clock
 gate in front of them had a delay buffer for its enable. Setup repair now leaves out the last gasp at
-every stage, and the ECO stage evens out the routed tree (``repair_clock_tree -judge_by skew``)
+every stage, and the ECO stage evens out the routed tree (by the routed-tree hook of the tool layer)
 before it repairs timing on the extracted wires. The flow now measures the port registers itself
 (reports/8_final_port_skew.txt).
 
