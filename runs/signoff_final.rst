@@ -15,7 +15,8 @@ Verdicts
 level  verdict          failed checks
 =====  ===============  ===============================================================
 bank   SIGNOFF FAIL     electrical (one slew pin); 26 checks passed, record N/A
-top    SIGNOFF FAIL     slack (one endpoint), ir; levels follows the bank's FAIL
+top    no verdict       slack (one endpoint), ir; the run was killed for memory before drc
+                        and levels ended, so it wrote no verdict and no report.json
 =====  ===============  ===============================================================
 
 ::
@@ -24,9 +25,12 @@ top    SIGNOFF FAIL     slack (one endpoint), ir; levels follows the bank's FAIL
    tcc_top   FAIL  slack       setup/func/SS: -0.11045 ns, scan_in[32] to u_export_arb.g_bank[0].g_slot[2].data_q[221]$_DFF_P_/SI; 1 of 14999 endpoints miss
    tcc_top   FAIL  ir          drop/VDD: 5.5546 % (at most 2), 38.9 mV at u_bank2; drop/VSS: 5.9531 %, 41.7 mV at u_bank1
 
-Every other check passed at the top: lock, size, structure, design, equiv, coverage, bench,
-crossings, rtl, placement, grid, gatesim, parasitics, electrical, corners, power, mutants, macros,
-exceptions, clocks, constrained, sdc, lvs and routing.
+Every other check that ended passed at the top: lock, size, structure, design, equiv, coverage,
+bench, crossings, rtl, placement, grid, gatesim, parasitics, electrical, corners, power, mutants,
+macros, exceptions, clocks, constrained, sdc, lvs and routing. The run was killed by the kernel's
+out-of-memory handler 31 minutes in, while its drc was running: the scan flush build of the own
+scripts, running beside it in the simulator's hierarchical mode, had spawned about 15,000
+processes. drc and levels were then run again alone (build/so/tcc_top-drc, below).
 
 Figures
 -------
@@ -73,6 +77,13 @@ flat timing       FAIL     setup -85.1 ps func SS (the scan path above), +205.8 
 clock levels      FAIL     bank registers -38.6 to -48.5 ps against the top's mean at SS,
                            -7.6 to -12.2 ps at FF (limit 30 ps)
 clock-pin slew    PASS     no constraint sets a clock-path slew limit, so nothing is held
+utilization       PASS     bank 52.6% against 53.0% within 2 points
+channels          PASS     10.098 um between banks, at most 12
+SLVT share        PASS     bank 6.7% (2,151 of 32,143 cells), top 13.3% (7,362 of 55,338)
+IR of both        FAIL     cannot run: the top's whole run wrote no report.json; the top's own
+                           drop (5.95%) is over the shared 3% already
+scan flush        FAIL     cannot run: stopped when its build spawned about 15,000 processes
+four-state        PASS     no control output unknown after both resets (3,350 core and 335 APB samples)
 ================  =======  ====================================================================
 
 The flat script first read the constraints only before the trees, so its port delays counted

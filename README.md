@@ -28,7 +28,7 @@ are estimates.
 | export rate on a flush | at most 2.0 cycles a record | 1.9995 (`FIGURE export_cycles_per_record`) | bench `test=workload`, signoff_final |
 | bank setup at SS, 943 ps, OCV 5% | slack at least 0 | +13.6 ps func, +5,572 ps shift | signoff_final, tcc_bank |
 | bank hold at FF | slack at least 0 | +6.8 ps | signoff_final, tcc_bank |
-| top setup at SS (bank by its Liberty view) | slack at least 0 | -110 ps on one endpoint (`scan_in[32]` to an SI pin), all else met | signoff_final, tcc_top |
+| top setup at SS (bank by its Liberty view) | slack at least 0 | -110 ps on one endpoint (`scan_in[32]` to an SI pin), all else met; the top's whole run was cut short before drc ended | signoff_final, tcc_top |
 | top hold at FF | slack at least 0 | met (slack check passed every hold item) | signoff_final, tcc_top |
 | flat timing, top with four extracted banks | slack at least 0 | setup -85.1 ps func SS (same scan path), hold +3.2 ps FF | signoff_final, own scripts |
 | bank registers against the top's, flat | within 30 ps | -38.6 to -48.5 ps SS, -7.6 to -12.2 ps FF | signoff_final, own scripts |
@@ -37,7 +37,7 @@ are estimates.
 | bank utilization (own definition) | 53% at freeze | 52.6% | tcc_bank_signoff |
 | bank outline | from measured area | 75.870 x 219.780 um | tcc_bank_signoff |
 | top outline, near 2:1 | channels at most 12 um | 428.544 x 240.840 um (1.78:1), channels 10.098 um | tcc_top_routed_bank_views |
-| SLVT share | at most 25% | bank 5.3%, top 14.0% | own scripts (signoff-slvt) |
+| SLVT share | at most 25% | bank 6.7%, top 13.3% | signoff_final, own scripts |
 | register clock-pin slew at TT | at most 60 ps | bank 52.4 ps; top passed sign-off's clocks check | signoff_final |
 | static IR drop | bank 1.0%, top 2.0%, 3% together | bank 0.26%; top 5.55% VDD, 5.95% VSS | signoff_final |
 | mutants | 26 of 30 and 14 of 20 | top 28 and 20, bank 29 and 17 | signoff_final |
@@ -64,6 +64,9 @@ Open, each in [signoff/pending](signoff/pending) with its figure:
   top's mean at SS;
 - RTL freeze is not declared; the bank's layout asks for one write register per way to ease
   the channel mouths, and the outline is frozen only at RTL freeze;
+- the top's last whole sign-off run was killed for memory while its drc ran, so it wrote no
+  verdict; drc and levels were run again alone, and the scan flush of the final layouts did not
+  complete (its simulator build spawned about 15,000 processes);
 - the second revision (north strip removed, pins compared) is not built;
 - two mutants survive at the top and one of 30 at the bank, each where no specified output
   changes (a repeated walk operation during a flush, a clear issued ahead of a waiting drain,
