@@ -849,28 +849,34 @@ kept pins of the two revisions.
 Measured sizes
 ~~~~~~~~~~~~~~
 
-The estimates above are replaced by these measurements after the first
-placement. The bank is placed again at ``DEPTH`` = 10, and its figures are
-entered from that placement.
+The estimates above are replaced by these measurements. The bank's figures
+are those of its routed layout at ``DEPTH`` = 10 and the top's those of its
+routed layout, both from the sign-off runs recorded in the run table
+(signoff_final). The bank is taller than estimated because its scan flip-flops
+alone take about 2,600 um2 and every port carries a buffer. The top's own logic
+stays 18% over its estimate of 15,000 cells with ``DEPTH`` set, mostly in the
+export arbiter's receive slots (about 4,230 registers); nothing is padded or
+cut to reach an estimate. These outlines are
+not frozen yet: they are fixed at RTL freeze.
 
-=====================================  ======================  ========
+=====================================  ======================  ======================================
 quantity                               estimate                measured
-=====================================  ======================  ========
-bank cells                             24,000                  pending
-bank cell area                         3,120 um2               pending
-``DEPTH``                              8                       10 (RTL)
-bank outline                           74 x 176 um             pending
-bank utilization (own figure)          53%                     pending
-bank utilization (sign-off figure)     78%                     pending
-second revision strip depth d          17 rows, 4.59 um        pending
-second revision bank utilization       56%                     pending
-top cells (own logic)                  15,000                  pending
-top outline                            394 x 192 um            pending
-bank clock insertion delay                                     pending
-channel stages of each bus             1 (RTL)                 pending
-scan chain lengths                                             pending
-SLVT share, bank and top               at most 25%             pending
-=====================================  ======================  ========
+=====================================  ======================  ======================================
+bank cells                             24,000                  23,632 after synthesis
+bank cell area                         3,120 um2               4,748 um2 after detailed placement
+``DEPTH``                              8                       10
+bank outline                           74 x 176 um             75.870 x 219.780 um
+bank utilization (own figure)          53%                     52.6%
+bank utilization (sign-off figure)     78%                     76.5%
+second revision strip depth d          17 rows, 4.59 um        25 rows, 6.750 um
+second revision bank utilization       56%                     not built
+top cells (own logic)                  15,000                  17,719 after synthesis
+top outline                            394 x 192 um            428.544 x 240.840 um
+bank clock insertion delay                                     305 ps at SS
+channel stages of each bus             1 (RTL)                 1
+scan chain lengths                                             bank 971 or 972, top core 947, APB 138
+SLVT share, bank and top               at most 25%             6.7% and 13.3%
+=====================================  ======================  ======================================
 
 Decisions from the protocol models
 ----------------------------------
