@@ -30,7 +30,9 @@ bench, crossings, rtl, placement, grid, gatesim, parasitics, electrical, corners
 macros, exceptions, clocks, constrained, sdc, lvs and routing. The run was killed by the kernel's
 out-of-memory handler 31 minutes in, while its drc was running: the scan flush build of the own
 scripts, running beside it in the simulator's hierarchical mode, had spawned about 15,000
-processes. drc and levels were then run again alone (build/so/tcc_top-drc, below).
+processes. drc and levels were then started again alone (build/so/tcc_top-drc), and had not
+finished when this record was written, so the top's drc on the final layout is not judged here.
+The top's first whole run, on the previous routed top, passed drc (tcc_top_signoff).
 
 Figures
 -------

@@ -42,7 +42,7 @@ are estimates.
 | static IR drop | bank 1.0%, top 2.0%, 3% together | bank 0.26%; top 5.55% VDD, 5.95% VSS | signoff_final |
 | mutants | 26 of 30 and 14 of 20 | top 28 and 20, bank 29 and 17 | signoff_final |
 | line and branch coverage | 90% | top 99.9% and 99.7%, bank 100% and 100% | signoff_final |
-| routing, DRC, LVS | no marker | bank clean; top routing and LVS clean | signoff_final |
+| routing, DRC, LVS | no marker | bank clean; top routing and LVS clean, DRC clean on the previous routed top | signoff_final, tcc_top_signoff |
 
 ## Closed and open
 
@@ -65,7 +65,8 @@ Open, each in [signoff/pending](signoff/pending) with its figure:
 - RTL freeze is not declared; the bank's layout asks for one write register per way to ease
   the channel mouths, and the outline is frozen only at RTL freeze;
 - the top's last whole sign-off run was killed for memory while its drc ran, so it wrote no
-  verdict; drc and levels were run again alone, and the scan flush of the final layouts did not
+  verdict; drc and levels were started again alone and had not finished, so the top's drc is
+  judged only on the previous routed top (passed), and the scan flush of the final layouts did not
   complete (its simulator build spawned about 15,000 processes);
 - the second revision (north strip removed, pins compared) is not built;
 - two mutants survive at the top and one of 30 at the bank, each where no specified output
