@@ -25,8 +25,10 @@ slack_summary before
 # back in. A round that makes timing worse is taken back by the router.
 set setup_missed [expr {[worst_slack -max] < 0}]
 set hold_missed [expr {[worst_slack -min] < 0}]
+set rules_missed [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "eco: before, $rules_missed slew and capacitance violations"
 set spef $flow_build/10_fill.spef
-if {$setup_missed || $hold_missed} {
+if {$setup_missed || $hold_missed || $rules_missed} {
   remove_fillers
   layout_repair_routed [flow_env BANK_ECO_ROUNDS 3] 0 2 $flow_platform/rcx_patterns.rules
   set fillers {}
@@ -40,6 +42,8 @@ if {$setup_missed || $hold_missed} {
   read_spef $spef
 }
 slack_summary after
+set rules_missed [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "eco: after, $rules_missed slew and capacitance violations"
 
 # final database, netlist and extracted wires
 checks_supplies $out/supplies

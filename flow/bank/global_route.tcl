@@ -23,9 +23,10 @@ global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 report_clock_skew -digits 1 > $out/skew_balanced.rpt
 
-# repair on global-route wires, then route what moved
+# repair on global-route wires, then route what moved; the slew margin covers
+# the detours that detailed routing adds to long nets
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin [flow_env BANK_SETUP_MARGIN 10]
 repair_timing -hold -hold_margin [flow_env BANK_HOLD_MARGIN 5] -max_buffer_percent 5
 detailed_placement

@@ -21,6 +21,18 @@ if {$spef ne "none"} {
 }
 
 write_timing_model -library_name tcc_bank_$flow_corner -cell_name tcc_bank $flow_build/tcc_bank_$flow_corner.lib
+
+# The view gives the tree's latest register, while the top balances the
+# registers' mean arrival: that goes beside the view.
+set stream [open $flow_build/tcc_bank_$flow_corner.clock w]
+if {$spef ne "none"} {
+  set arrivals [lmap pin [all_registers -clock_pins] { get_property $pin arrival_max_rise }]
+  puts $stream [format "registers %d mean %.1f min %.1f max %.1f" [llength $arrivals] \
+    [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+} else {
+  puts $stream "registers ideal"
+}
+close $stream
 report_checks -path_delay min_max -format end -group_path_count 5 -digits 1
 
 flow_stage_end views_$flow_corner
