@@ -658,7 +658,11 @@ partition, and the macros' clock pins are on the register tree, with no separate
 macro tree. ``core_clk`` enters at the south edge of the top. The top's tree
 drives the banks' clock pins early by the banks' insertion delay, so that the
 registers on both sides of a bank boundary see the clock within 30 ps of each
-other in flat timing. ``apb_clk`` enters at the north edge and clocks only
+other in flat timing. The tree builder balances a bank's pin against the latest
+register that the bank's timing view gives, while the bank's registers arrive
+about 30 ps earlier on average. Each bank view therefore comes with the mean
+clock arrival of its registers, and buffers in front of each bank's clock pin
+bring that mean to the top registers' mean arrival at the SS corner. ``apb_clk`` enters at the north edge and clocks only
 ``tcc_regs`` and its synchronizers in the east strip. The two clocks are
 asynchronous in both modes.
 
@@ -706,6 +710,10 @@ is set again.
 Full scan uses swapped scan flip-flops stitched in placement order. A chain
 never mixes clock domains. The 40 chains come to ``scan_in`` and ``scan_out`` at
 the top's south edge, and the scan ports are declared in the RTL of both levels.
+The top's seven core chains are stitched in stripes from west to east, and each
+chain's pins stand under its stripe (the west strip, the three channels and the
+east strip), so that the wire from a chain's input pin to its first flop is short
+in the functional mode too, where it is timed at 30% of the period.
 
 ==========================  ===================================
 ``scan_in`` / ``scan_out``  chains

@@ -42,61 +42,18 @@ report_clock_latency -digits 1 -include_internal_latency >> $reports/8_final_ske
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/8_final_electrical.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -min_pulse_width -violators >> $reports/8_final_electrical.rpt
 
-# The banks' registers see the clock at the bank pin plus the bank's own tree, which its view gives as
-# max_clock_tree_path. Both ends of a path across a bank's edge should see the clock within 30 ps.
-proc bank_time_unit {text} {
-    if {![regexp {time_unit\s*:\s*"([0-9]+[pn]s)"} $text -> unit]} { error "final: no time unit in the bank's view" }
-    return $unit
-}
-# max_clock_tree_path of the bank's clock pin at the given input slew: a scalar, or a table over slew
-proc bank_tree_delay {view slew} {
-    set stream [open $view]
-    set text [read $stream]
-    close $stream
-    set scale [dict get {1ps 1.0 1ns 1000.0} [bank_time_unit $text]]
-    set at [string first "max_clock_tree_path" $text]
-    if {$at < 0} { error "final: no max_clock_tree_path in $view" }
-    set arc [string range $text $at [expr {$at + 2000}]]
-    regexp {cell_rise\(([^)]*)\)\s*\{(.*?)\}} $arc -> template body
-    regexp {values\("([^"]*)"\)} $body -> values
-    set values [split $values ,]
-    if {$template eq "scalar"} { return [expr {[lindex $values 0] * $scale}] }
-    if {![regexp {index_1\("([^"]*)"\)} $body -> index]} {
-        set at [string first "lu_table_template($template)" $text]
-        regexp {index_1\("([^"]*)"\)} [string range $text $at [expr {$at + 500}]] -> index
-    }
-    set index [lmap value [split $index ,] { expr {$value * $scale} }]
-    set slew [expr {min(max($slew, [lindex $index 0]), [lindex $index end])}]
-    for {set i 1} {$i < [llength $index]} {incr i} {
-        if {$slew <= [lindex $index $i]} break
-    }
-    set i [expr {min($i, [llength $index] - 1)}]
-    set x0 [lindex $index [expr {$i - 1}]]
-    set x1 [lindex $index $i]
-    set y0 [lindex $values [expr {$i - 1}]]
-    set y1 [lindex $values $i]
-    expr {($y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)) * $scale}
-}
+# Both ends of a path across a bank's edge should see the clock within 30 ps: the banks' registers
+# at the bank pin plus the mean of the bank's own tree, against the top registers' mean (late arrivals).
 set skew [open $reports/8_final_bank_clock.txt w]
 foreach corner $top_corners {
-    set arrivals {}
-    foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
-        if {[get_property [get_property $pin instance] is_macro]} continue
-        with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
-        if {[regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-            lappend arrivals [expr {($early + $late) / 2}]
-        }
+    set offsets [top_bank_clock_offsets $corner]
+    if {$offsets eq {}} {
+        puts $skew "$corner no mean insertion in the bank's view"
+        continue
     }
-    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-    puts $skew [format "%s core_clk registers %d, clock arrival mean %.1f ps, from %.1f to %.1f ps" $corner \
-        [llength $arrivals] $mean [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
-    foreach bank {u_bank0 u_bank1 u_bank2 u_bank3} {
-        set inside [bank_tree_delay [flow_env TOP_BANK_LIB_$corner] [get_property [get_pins $bank/core_clk] slew_max]]
-        with_output_to_variable text [list report_arrival -scene $corner -digits 3 [get_pins $bank/core_clk]]
-        regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late
-        set pin_arrival [expr {($early + $late) / 2}]
-        puts $skew [format "%s %s/core_clk %.1f ps, bank tree %.1f ps, bank registers %.1f ps, %+.1f ps from the top's mean" \
-            $corner $bank $pin_arrival $inside [expr {$pin_arrival + $inside}] [expr {$pin_arrival + $inside - $mean}]]
+    dict for {bank offset} $offsets {
+        puts $skew [format "%s %s/core_clk %.1f ps, bank registers %+.1f ps from the top's mean" $corner $bank \
+            [top_late_arrival [get_pins $bank/core_clk] $corner] $offset]
     }
 }
 close $skew

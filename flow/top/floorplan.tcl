@@ -127,13 +127,22 @@ for {set index 0} {$index < 4} {incr index} {
     }
     spread_pins $chains south M5 [expr {$bank_x0 + $index * $bank_pitch + $bank_width / 2 - 7.68}] 0.96
 }
-set chains {}
-for {set chain 32} {$chain < 40} {incr chain} {
-    lappend chains scan_in\[$chain\] scan_out\[$chain\]
-}
-spread_pins $chains south M5 [expr {$east_x + 4.0}] 0.96
+
+# The top's core chains are stitched in stripes from west to east, so each chain's pins stand under
+# its stripe: the ingress in the west strip, the three channel stages, and the export logic in the east
+# strip. A chain's first flop is then a short wire from its pin in the functional mode too.
 set middle [expr {$bank_x0 + 2 * $bank_pitch - $channel / 2}]
 spread_pins {scan_en test_mode core_rst_n core_clk} south M5 [expr {$middle - 1.44}] 0.96
+set chain_starts [list [expr {$bank_x0 / 2 - 0.48}]]
+for {set index 1} {$index < 4} {incr index} {
+    lappend chain_starts [expr {$bank_x0 + $index * $bank_pitch - $channel / 2 - 0.48}]
+}
+lset chain_starts 2 [expr {$middle + 2.4}]
+foreach offset {4.0 12.0 20.0} { lappend chain_starts [expr {$east_x + $offset}] }
+foreach chain {32 33 34 35 36 37 38} start $chain_starts {
+    spread_pins [list scan_in\[$chain\] scan_out\[$chain\]] south M5 [snap_up $start 0.048] 0.96
+}
+spread_pins {scan_in[39] scan_out[39]} south M5 [expr {$east_x + 28.0}] 0.96
 
 # West, east and south pins stay where they are in the second revision, whose north edge comes down by
 # the banks' strip depth (less than the north margin): every one of them must lie below the banks' north edge.

@@ -27,9 +27,11 @@ add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078 -max_rows 2 -max_columns 4
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
-# banks: their M5 supply pins are joined from the M8 straps
+# Banks: their M5 supply pins are joined from the M8 straps. The drop analysis draws each bank's
+# current from the middle of its pins, so these stacks are eight cuts deep, which closes about 18%
+# of the M6 tracks over the banks.
 define_pdn_grid -name banks -macro -cells tcc_bank -voltage_domains CORE -halo {0.54 0.27 0.54 0.27}
-add_pdn_connect -grid banks -layers {M5 M8} -cut_pitch 0.078 -max_rows 2 -max_columns 4
+add_pdn_connect -grid banks -layers {M5 M8} -cut_pitch 0.078 -max_rows 8 -max_columns 4
 
 # fifo macros: M5 straps across their M4 supply pins, joined to M8
 define_pdn_grid -name fifo -macro -cells {fakeram7_256x256 fakeram_256x128} -voltage_domains CORE \

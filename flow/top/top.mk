@@ -27,6 +27,7 @@ top_bank_lef := $(TOP_VIEWS)/tcc_bank.lef
 top_bank_source = $(subst _SS.lib,_$(1).lib,$(TOP_BANK_LIB))
 top_bank_views := $(if $(filter-out none,$(TOP_BANK_LIB)),$(foreach corner,$(TOP_CORNERS),$(TOP_VIEWS)/tcc_bank_$(corner).lib))
 top_bank_view := $(filter %_SS.lib,$(top_bank_views))
+top_bank_clocks := $(patsubst %.lib,%.clock,$(top_bank_views))
 top_bank_gds := $(if $(wildcard $(TOP_BANK_GDS)),$(TOP_VIEWS)/tcc_bank.gds)
 define top_take_view
 	@mkdir -p $(@D)
@@ -36,6 +37,8 @@ $(top_bank_lef): FORCE
 	$(call top_take_view,$(TOP_BANK_LEF))
 $(top_bank_views): $(TOP_VIEWS)/tcc_bank_%.lib: FORCE
 	$(call top_take_view,$(call top_bank_source,$*))
+$(top_bank_clocks): $(TOP_VIEWS)/tcc_bank_%.clock: FORCE
+	$(call top_take_view,$(subst _SS.lib,_$*.clock,$(TOP_BANK_LIB)))
 $(TOP_VIEWS)/tcc_bank.gds: FORCE
 	$(call top_take_view,$(TOP_BANK_GDS))
 
@@ -44,6 +47,7 @@ TOP_LAYOUT_ENV = FLOW_PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DESIGN=tcc_top FLOW_BUIL
   FLOW_THREADS=$(TOP_THREADS) FLOW_MACROS="$(TOP_MACROS)" FLOW_NETLIST=$(TOP_SYNTH) FLOW_SDC=$(TOP_SDC) \
   FLOW_MAX_LAYER=M7 TOP_BANK_LEF=$(top_bank_lef) TOP_BANK_LIB=$(or $(top_bank_view),none) TOP_PLACE_DENSITY=$(TOP_PLACE_DENSITY) \
   $(foreach corner,$(TOP_CORNERS),TOP_BANK_LIB_$(corner)=$(or $(filter %_$(corner).lib,$(top_bank_views)),none)) \
+  $(foreach corner,$(TOP_CORNERS),TOP_BANK_CLOCK_$(corner)=$(or $(filter %_$(corner).clock,$(top_bank_clocks)),none)) \
   TOP_BANK_GDS=$(or $(top_bank_gds),none)
 
 $(TOP_DIR)/settings/synth.txt: FORCE
@@ -83,7 +87,7 @@ $(TOP_DIR)/5_3_place.def: $(call top_stage_inputs,detail_place,$(TOP_DIR)/5_2_sc
 	@cat $(TOP_DIR)/reports/5_3_place_summary.txt
 
 # 6 clock tree, 7 routing, 8 ECO on the routed database, final: fill, parasitics, reports and GDS
-top_late_inputs = $(call top_stage_inputs,$(1),$(2)) $(top_bank_views)
+top_late_inputs = $(call top_stage_inputs,$(1),$(2)) $(top_bank_views) $(top_bank_clocks)
 
 $(TOP_DIR)/6_cts.def: $(call top_late_inputs,cts,$(TOP_DIR)/5_3_place.def)
 	$(call timed,$(TOP_LOGS),6_cts) env $(TOP_LAYOUT_ENV) $(call run_layout,flow/top/cts.tcl,$(TOP_LOGS)/6_cts.log)
@@ -156,3 +160,8 @@ top-check-floorplan-broken: $(TOP_DIR)/5_3_place.def $(top_bank_lef)
 .PHONY: top-check-floorplan top-check-final top-check-floorplan-broken
 top-check-floorplan: $(TOP_DIR)/check_floorplan_5_3_place.passed
 top-check-final: $(TOP_DIR)/check_floorplan_final.passed
+
+# the power bumps over the top's M9 straps, as sign-off's feed points (a committed file)
+top-bumps: $(TOP_DIR)/final.def
+	$(PYTHON) scripts/bumps.py --def $< --out signoff/tcc_top.bumps.toml
+.PHONY: top-bumps
