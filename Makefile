@@ -66,8 +66,8 @@ tool-versions:
 # every landing: the sign-off groups that need no layout at each level, the
 # bank through global placement with its checks and proof, and the early
 # sign-off of each level
-CI_SIGNOFF_GROUPS ?= lock,design,bench,mutants
-CI_LEVELS := $(basename $(filter-out %.limits.toml,$(notdir $(wildcard signoff/*.toml))))
+CI_SIGNOFF_GROUPS ?= lock,design,bench,coverage,mutants
+CI_LEVELS := $(basename $(filter-out %.limits.toml %.bumps.toml,$(notdir $(wildcard signoff/*.toml))))
 .PHONY: ci ci-signoff
 ci-signoff:
 	@for level in $(CI_LEVELS); do \

@@ -1,4 +1,4 @@
-include = "signoff/tcc_top.limits.toml"
+include = ["signoff/tcc_top.limits.toml", "signoff/tcc_top.bumps.toml"]
 
 [files]
 synth = "build/tcc_top/synth.v"
