@@ -24,6 +24,21 @@ def read_session(path):
     return session
 
 
+def boundary_line(session, label, bank, direction):
+    """Count, range and worst pair of one boundary line, or None when it has no path."""
+    found = re.search(rf"^{label} {bank} {direction} paths (\d+)(?: skew_min (\S+) (\S+) (\S+) skew_max (\S+) (\S+) (\S+))?$",
+                      session["text"], re.M)
+    if not found:
+        fail(f"{session['path']} has no {label} line for {bank} {direction}")
+    if int(found[1]) == 0:
+        return None
+    if found[2] is None:
+        fail(f"{session['path']}: the {label} line for {bank} {direction} has no skew")
+    low, high = float(found[2]), float(found[5])
+    worst = (found[3], found[4]) if abs(low) >= abs(high) else (found[6], found[7])
+    return int(found[1]), low, high, worst
+
+
 def check_timing(sessions, banks, limit):
     misses = 0
     slack_misses = 0
@@ -35,7 +50,8 @@ def check_timing(sessions, banks, limit):
         print(f"{session['name']:12} {setup_wns:10.1f} {setup_tns:11.1f} {hold_wns:9.1f} {hold_tns:10.1f}")
         if setup_wns < 0 or hold_wns < 0:
             slack_misses += 1
-    print(f"boundary skew, capture less launch clock arrival, at most {limit:.0f} ps either way")
+    print(f"boundary skew between registers, capture less launch clock arrival, at most {limit:.0f} ps either way")
+    gates = []
     for session in sessions:
         if session["clocks"] != "propagated":
             print(f"  {session['name']}: clocks ideal, skew not measured")
@@ -43,22 +59,26 @@ def check_timing(sessions, banks, limit):
             continue
         for bank in banks:
             for direction in ("input", "output"):
-                found = re.search(rf"^boundary {bank} {direction} paths (\d+)(?: skew_min (\S+) (\S+) (\S+) skew_max (\S+) (\S+) (\S+))?$",
-                                  session["text"], re.M)
-                if not found:
-                    fail(f"{session['path']} has no boundary line for {bank} {direction}")
-                if int(found[1]) == 0:
+                found = boundary_line(session, "boundary", bank, direction)
+                if found is None:
                     print(f"  {session['name']} {bank} {direction}: no path between registers")
                     misses += 1
-                    continue
-                low, high = float(found[2]), float(found[5])
-                groups = found.groups()
-                worst = groups[1:4] if abs(low) >= abs(high) else groups[4:7]
-                verdict = "ok" if max(abs(low), abs(high)) <= limit else "MISS"
-                if verdict == "MISS":
-                    misses += 1
-                print(f"  {session['name']} {bank} {direction}: {found[1]} paths, {low:.1f} to {high:.1f} ps {verdict}"
-                      f" (worst {worst[1]} to {worst[2]})")
+                else:
+                    count, low, high, worst = found
+                    verdict = "ok" if max(abs(low), abs(high)) <= limit else "MISS"
+                    if verdict == "MISS":
+                        misses += 1
+                    print(f"  {session['name']} {bank} {direction}: {count} paths, {low:.1f} to {high:.1f} ps {verdict}"
+                          f" (worst {worst[0]} to {worst[1]})")
+                gate = boundary_line(session, "clock_gates", bank, direction)
+                other = re.search(rf"^other_ends {bank} {direction} paths (\d+)$", session["text"], re.M)
+                gates.append((session["name"], bank, direction, gate, int(other[1]) if other else 0))
+    print("paths across the boundary into clock gate enables, not judged")
+    for name, bank, direction, gate, other in gates:
+        shown = "none" if gate is None else f"{gate[0]} paths, {gate[1]:.1f} to {gate[2]:.1f} ps (worst {gate[3][0]} to {gate[3][1]})"
+        if other:
+            shown += f"; {other} paths start or end at a port"
+        print(f"  {name} {bank} {direction}: {shown}")
     if slack_misses or misses:
         fail(f"timing: setup and hold {slack_misses} sessions, boundary skew {misses} items")
     return 0

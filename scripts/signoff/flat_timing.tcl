@@ -66,31 +66,59 @@ if {$clocks ne "propagated"} {
 
 # Registers on both sides of each bank boundary: for every path through the
 # bank's ports, the capture clock's arrival less the launch clock's, both late.
+# Paths into a clock gate's enable are listed apart and not judged, because the
+# gate's clock pin sits upstream of the registers it feeds. Paths from or to a
+# port are only counted, since a port budget's reference register is on no path.
+proc widen {name skew pair} {
+  upvar $name range
+  if {$range eq ""} {
+    set range [list $skew $pair $skew $pair]
+  } elseif {$skew < [lindex $range 0]} {
+    set range [lreplace $range 0 1 $skew $pair]
+  } elseif {$skew > [lindex $range 2]} {
+    set range [lreplace $range 2 3 $skew $pair]
+  }
+}
+proc range_note {label bank direction count range} {
+  if {$count == 0} {
+    note "$label $bank $direction paths 0"
+    return
+  }
+  note [format "%s %s %s paths %d skew_min %.1f %s skew_max %.1f %s" $label $bank $direction $count {*}$range]
+}
 foreach bank $banks {
   foreach direction {input output} {
     set ports [get_pins $bank/* -filter "direction == $direction"]
     set ports [lsearch -all -inline -not -glob [lmap pin $ports { get_full_name $pin }] $bank/core_clk]
     set ends [find_timing_paths -through [get_pins $ports] -path_delay max -group_path_count 1000000 \
       -endpoint_path_count 4 -unique_paths_to_endpoint]
-    set counted 0
-    set early {}
-    set late {}
+    set registers {}
+    set gates {}
+    set register_count 0
+    set gate_count 0
+    set other_count 0
     foreach end $ends {
       set launch [clock_pin [get_property $end startpoint]]
       set capture [get_property $end endpoint_clock_pin]
-      if {$launch eq "" || $capture eq ""} continue
+      if {$launch eq "" || $capture eq "" || ![$end is_check]} {
+        incr other_count
+        continue
+      }
       set skew [expr {[arrival $capture] - [arrival $launch]}]
       set pair "[get_full_name $launch] [get_full_name $capture]"
-      if {$early eq "" || $skew < [lindex $early 0]} { set early [list $skew $pair] }
-      if {$late eq "" || $skew > [lindex $late 0]} { set late [list $skew $pair] }
-      incr counted
+      if {[get_property [get_property [get_property $end endpoint] instance] is_clock_gate]} {
+        widen gates $skew $pair
+        incr gate_count
+      } elseif {[get_property $capture is_register_clock]} {
+        widen registers $skew $pair
+        incr register_count
+      } else {
+        incr other_count
+      }
     }
-    if {$counted == 0} {
-      note "boundary $bank $direction paths 0"
-      continue
-    }
-    note [format "boundary %s %s paths %d skew_min %.1f %s skew_max %.1f %s" $bank $direction $counted \
-      [lindex $early 0] [lindex $early 1] [lindex $late 0] [lindex $late 1]]
+    range_note boundary $bank $direction $register_count $registers
+    range_note clock_gates $bank $direction $gate_count $gates
+    if {$other_count > 0} { note "other_ends $bank $direction paths $other_count" }
   }
 }
 

@@ -94,11 +94,18 @@ SO_SCAN := $(SO_DIR)/scan
 SO_BANK_STITCH = "$(SO_BANK_STITCH_LOG)::^scan_stitch: \d+ flops in \d+ chains of ([\d ]+)$$::$(1)"
 SO_TOP_STITCH = $(call SO_BANK_STITCH,4) "$(SO_TOP_STITCH_LOG)::^scan_stitch: core chains ([\d ]+)$$::1" \
   "$(SO_TOP_STITCH_LOG)::^scan_stitch: apb chain ([\d ]+)$$::1"
-# $(call so_verilate,DIR,NETLISTS,JOBS). A parallel build of the bank's block once
-# stopped on a half-written header, so a failed build is tried again on one job.
-so_verilate = timeout 3600 verilator --binary --timing --hierarchical -Wno-fatal -Wno-lint -Wno-style -j $(3) -CFLAGS -O1 \
-  --Mdir $(1)/obj --top-module scan_flush_tb $(SO_DIR)/scan/levels.vlt $(SO_CELLS)/liberty_cells.v $(SO_CELLS)/other_cells.v \
-  $(SO_MEMORY_MODELS) $(2) $(1)/scan_flush_tb.sv > $(1)/build.log 2>&1 || { grep -m5 -i error $(1)/build.log; false; }
+# $(call so_verilate,DIR,NETLISTS): verilation on one make job, then the C++
+# build on SO_THREADS jobs, with make's flags cleared so that an outer make -j
+# or its job server cannot raise them. Verilator's own hierarchical build is not
+# used: under a parallel make it verilated the bank twice at once, and the top's
+# build then started Verilator on itself again and again (about 15,000 processes).
+so_clean_make = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL
+so_verilate = $(so_clean_make) timeout 3600 verilator --cc --exe --main --timing --hierarchical -Wno-fatal -Wno-lint -Wno-style \
+  --build-jobs 1 --verilate-jobs $(SO_THREADS) -CFLAGS -O1 --Mdir $(1)/obj --top-module scan_flush_tb $(SO_SCAN)/levels.vlt \
+  $(SO_CELLS)/liberty_cells.v $(SO_CELLS)/other_cells.v $(SO_MEMORY_MODELS) $(2) $(1)/scan_flush_tb.sv > $(1)/build.log 2>&1 && \
+  $(so_clean_make) timeout 3600 make -C $(1)/obj -f Vscan_flush_tb.mk -j $(SO_THREADS) \
+    -o Vscan_flush_tb.mk -o Vtcc_bank/Vtcc_bank.mk -o Vtcc_bank/tcc_bank.sv >> $(1)/build.log 2>&1 \
+  || { grep -m5 -i -E 'error|terminated' $(1)/build.log; echo "scan_flush: FAIL the build of $(1) failed or timed out"; false; }
 # The bank is verilated once as a block of its own: inlined four times into the
 # top, it kept Verilator busy for over ten minutes.
 $(SO_SCAN)/levels.vlt:
@@ -115,10 +122,12 @@ $(SO_SCAN)/top/chains.json: $(SO_BANK_NETLIST) $(SO_TOP_NETLIST) $(SO_BANK_STITC
 	  --out-json $@ --out-bench $(@D)/scan_flush_tb.sv --out-dump $(abspath $(@D))/dump.txt
 $(SO_SCAN)/%/dump.txt: $(SO_SCAN)/%/chains.json $(SO_CELLS)/other_cells.v $(SO_SCAN)/levels.vlt
 	rm -rf $(@D)/obj $@
-	$(call so_verilate,$(@D),$(if $(filter top,$*),$(SO_BANK_NETLIST) $(SO_TOP_NETLIST),$(SO_BANK_NETLIST)),$(SO_THREADS)) || \
-	  { rm -rf $(@D)/obj; $(call so_verilate,$(@D),$(if $(filter top,$*),$(SO_BANK_NETLIST) $(SO_TOP_NETLIST),$(SO_BANK_NETLIST)),1); }
-	timeout 600 $(@D)/obj/Vscan_flush_tb > $(@D)/sim.log 2>&1 || { tail -5 $(@D)/sim.log; exit 1; }
+	$(call so_verilate,$(@D),$(if $(filter top,$*),$(SO_BANK_NETLIST) $(SO_TOP_NETLIST),$(SO_BANK_NETLIST)))
+	timeout 600 $(@D)/obj/Vscan_flush_tb > $(@D)/sim.log 2>&1 || { tail -5 $(@D)/sim.log; echo "scan_flush: FAIL the simulation of $(@D) failed or timed out"; exit 1; }
 	@test -s $@ || { echo "scan_flush: FAIL the simulation wrote no dump"; exit 1; }
+
+# one level at a time, so that make -j does not run two builds of SO_THREADS jobs
+$(SO_SCAN)/top/dump.txt: | $(SO_SCAN)/bank/dump.txt
 
 signoff-scan: $(SO_SCAN)/bank/dump.txt $(SO_SCAN)/top/dump.txt
 	$(PYTHON) $(SO_SCRIPTS)/scan_flush.py judge --json $(SO_SCAN)/bank/chains.json --dump $(SO_SCAN)/bank/dump.txt
@@ -173,6 +182,7 @@ signoff-flat-timing-broken: $(SO_BANK_NETLIST) $(SO_TOP_NETLIST)
 	@grep -q 'core_period 300' $(SO_BROKEN)/short_period.sdc || { echo "broken copy not made"; exit 1; }
 	$(call so_flat_session,func,SS,$(SO_BROKEN)/func_SS.txt,$(SO_BROKEN)/short_period.sdc)
 	@$(call so_must_fail,$(PYTHON) $(SO_SCRIPTS)/flat_check.py timing $(SO_BROKEN)/func_SS.txt --sessions func/SS --banks "$(SO_BANKS)",$(SO_BROKEN)/flat_timing.log,flat timing,'setup and hold [1-9]')
+	@$(call so_must_fail,$(PYTHON) $(SO_SCRIPTS)/flat_check.py timing tests/cases/signoff/flat_boundary_skew.txt --sessions func/SS --banks "$(SO_BANKS)",$(SO_BROKEN)/flat_skew.log,boundary skew,'boundary skew [1-9]')
 
 # reports with a bank clocked 45 ps late and a clock pin slower than the limit
 signoff-clock-levels-broken:
