@@ -865,7 +865,7 @@ alone take about 2,600 um2 and every port carries a buffer. The top's own logic
 stays 18% over its estimate of 15,000 cells with ``DEPTH`` set, mostly in the
 export arbiter's receive slots (about 4,230 registers); nothing is padded or
 cut to reach an estimate. These outlines are
-not frozen yet: they are fixed at RTL freeze.
+frozen (see RTL freeze).
 
 =====================================  ======================  ======================================
 quantity                               estimate                measured
@@ -1039,6 +1039,18 @@ The models also fixed these points:
 RTL freeze
 ----------
 
-RTL freeze has not been declared. At freeze, ``DEPTH`` is fixed from the first
-synthesis, the outlines of both levels are set from the measured area and join
-the sign-off limits, and coverage is collected from then on.
+The RTL is frozen at commit ``ca2bebf`` and ``DEPTH`` = 10. After freeze, an RTL
+change needs a reason from a report, a review or a failing test, named in its
+commit. The outlines below are fixed from the measured area of the routed
+layouts and stand as goals in the sign-off configuration of each level, and
+coverage is collected in continuous integration from freeze on.
+
+=========  ===========  ============  ============  ==========================
+level      width (um)   height (um)   area (um2)    partition utilization
+=========  ===========  ============  ============  ==========================
+tcc_bank   75.870       219.780       16,674.7      52.6% (53% planned)
+tcc_top    428.544      240.840       103,210.5     not defined for the top
+=========  ===========  ============  ============  ==========================
+
+The bank's utilization is measured by the definition above, on the placed
+database of the frozen RTL.

@@ -55,3 +55,14 @@ output_ns = [0.0, 4.0]
 [[timing.port]]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
+
+# outline frozen at RTL freeze (specification, RTL freeze)
+[[goal]]
+figure = "die_width_um"
+min = 75.869
+max = 75.871
+
+[[goal]]
+figure = "die_height_um"
+min = 219.779
+max = 219.781

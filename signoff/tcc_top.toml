@@ -72,3 +72,14 @@ reason = "read data held in the core from the acknowledge's rise until the reque
 what = "unread_input"
 names = ["apb_penable"]
 reason = "the register file decodes an access in its setup phase and ends it with a registered pready in the first access-phase cycle, so penable carries nothing it needs (Sundsvall-TCC interface, APB)"
+
+# outline frozen at RTL freeze (specification, RTL freeze)
+[[goal]]
+figure = "die_width_um"
+min = 428.543
+max = 428.545
+
+[[goal]]
+figure = "die_height_um"
+min = 240.839
+max = 240.841
