@@ -23,12 +23,42 @@ if {$spef ne "none"} {
 write_timing_model -library_name tcc_bank_$flow_corner -cell_name tcc_bank $flow_build/tcc_bank_$flow_corner.lib
 
 # The view gives the tree's latest register, while the top balances the
-# registers' mean arrival: that goes beside the view.
+# registers' mean arrival, and the registers at the ports against its own
+# registers across the boundary: both go beside the view.
+proc arrival_line {label pins} {
+  set arrivals [lmap pin $pins { get_property $pin arrival_max_rise }]
+  format "%s %d mean %.1f min %.1f max %.1f" $label [llength $arrivals] \
+    [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]
+}
+
+# data ports only: clock, reset, scan and test ports reach every register
+proc boundary_clock_pins {} {
+  set control {^(core_clk|core_rst_n|scan_en|test_mode|scan_in|scan_out)(\[|$)}
+  set inputs {}
+  foreach port [all_inputs] {
+    if {![regexp $control [get_full_name $port]]} { lappend inputs $port }
+  }
+  set outputs {}
+  foreach port [all_outputs] {
+    if {![regexp $control [get_full_name $port]]} { lappend outputs $port }
+  }
+  set cells [concat [get_fanout -from $inputs -endpoints_only -only_cells] [get_fanin -to $outputs -startpoints_only -only_cells]]
+  set pins {}
+  foreach name [lsort -unique [lmap cell $cells { get_full_name $cell }]] {
+    if {$name eq ""} continue
+    set cell [get_cells $name]
+    if {[get_property $cell is_clock_gate]} continue
+    foreach pin [get_pins -of_objects $cell] {
+      if {[get_property $pin is_register_clock]} { lappend pins $pin }
+    }
+  }
+  return $pins
+}
+
 set stream [open $flow_build/tcc_bank_$flow_corner.clock w]
 if {$spef ne "none"} {
-  set arrivals [lmap pin [all_registers -clock_pins] { get_property $pin arrival_max_rise }]
-  puts $stream [format "registers %d mean %.1f min %.1f max %.1f" [llength $arrivals] \
-    [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+  puts $stream [arrival_line registers [all_registers -clock_pins]]
+  puts $stream [arrival_line boundary [boundary_clock_pins]]
 } else {
   puts $stream "registers ideal"
 }

@@ -74,12 +74,12 @@ foreach macro $fifo_macros {
 global_connect
 detailed_placement
 
-# Constraints again with the tree in place, then the banks' clock pins delayed toward the top's mean.
-# Routing and the ECO's balance of the routed tree move the banks' registers 13 to 26 ps later against
-# the top's, so the aim is 20 ps early.
+# Constraints again with the tree in place, then the banks' clock pins delayed until the registers on
+# both sides of each bank's data pins see the clock together. Routing and the ECO's balance of the
+# routed tree moved the banks' registers at their data pins 38 to 46 ps later against the top's, so the aim is 38 ps early.
 top_read_constraints_after_tree
 estimate_parasitics -placement
-puts "cts: [top_delay_bank_clocks SS -20.0 {estimate_parasitics -placement}] delay buffers on the banks' clock pins"
+puts "cts: [top_delay_bank_clocks SS -38.0 {estimate_parasitics -placement}] delay buffers on the banks' clock pins"
 
 # The tree reaches clock gates early where their gated branch is deep, and an enable then loses what
 # the gate's clock gains on the registers that launch it, up to 250 ps. A gate whose enable misses

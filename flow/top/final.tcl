@@ -43,17 +43,19 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 report_check_types -max_slew -max_capacitance -max_fanout -min_pulse_width -violators >> $reports/8_final_electrical.rpt
 
 # Both ends of a path across a bank's edge should see the clock within 30 ps: the banks' registers
-# at the bank pin plus the mean of the bank's own tree, against the top registers' mean (late arrivals).
+# at the bank pin plus the mean of the bank's own tree, against the top registers' mean, and the same
+# for the registers at the bank's data pins alone (late arrivals).
 set skew [open $reports/8_final_bank_clock.txt w]
 foreach corner $top_corners {
-    set offsets [top_bank_clock_offsets $corner]
-    if {$offsets eq {}} {
+    set offsets [top_bank_clock_offsets $corner registers]
+    set boundary [top_bank_clock_offsets $corner boundary]
+    if {$offsets eq {} || $boundary eq {}} {
         puts $skew "$corner no mean insertion in the bank's view"
         continue
     }
     dict for {bank offset} $offsets {
-        puts $skew [format "%s %s/core_clk %.1f ps, bank registers %+.1f ps from the top's mean" $corner $bank \
-            [top_late_arrival [get_pins $bank/core_clk] $corner] $offset]
+        puts $skew [format "%s %s/core_clk %.1f ps, bank registers %+.1f ps from the top's mean, at the data pins %+.1f ps" \
+            $corner $bank [top_late_arrival [get_pins $bank/core_clk] $corner] $offset [dict get $boundary $bank]]
     }
 }
 close $skew

@@ -54,22 +54,60 @@ proc top_late_arrival {pin corner} {
     return $late
 }
 
-# the bank registers' mean clock arrival less the top registers' mean, for each bank
-proc top_bank_clock_offsets {corner} {
+# A bank's .clock file: the mean late arrival of its registers ("registers") or of its registers
+# at the data ports ("boundary"), from its clock pin.
+proc top_bank_clock_mean {corner kind} {
     set file [flow_env TOP_BANK_CLOCK_$corner none]
-    if {$file eq "none"} { return {} }
+    if {$file eq "none"} { return "" }
     set stream [open $file]
-    set line [read $stream]
+    set text [read $stream]
     close $stream
-    if {![regexp {mean ([-0-9.]+)} $line -> inside]} { return {} }
-    set arrivals {}
-    foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
-        if {[string match u_bank* [get_full_name $pin]]} continue
-        lappend arrivals [top_late_arrival $pin $corner]
+    if {![regexp "(?n)^$kind \\d+ mean (\[-0-9.\]+)" $text -> mean]} { return "" }
+    return $mean
+}
+
+# the top's registers across the data pins of one bank, clock gates aside
+proc top_boundary_clock_pins {bank} {
+    set control {/(core_clk|core_rst_n|scan_en|test_mode|scan_in|scan_out)(\[|$)}
+    set inputs {}
+    set outputs {}
+    foreach pin [get_pins $bank/*] {
+        if {[regexp $control [get_full_name $pin]]} continue
+        if {[get_property $pin direction] eq "input"} { lappend inputs $pin } else { lappend outputs $pin }
     }
-    set top_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set cells [concat [get_fanin -to $inputs -startpoints_only -only_cells] [get_fanout -from $outputs -endpoints_only -only_cells]]
+    set pins {}
+    foreach name [lsort -unique [lmap cell $cells { get_full_name $cell }]] {
+        if {$name eq "" || $name eq $bank} continue
+        set cell [get_cells $name]
+        if {[get_property $cell is_clock_gate]} continue
+        foreach pin [get_pins -of_objects $cell] {
+            if {[get_property $pin is_register_clock]} { lappend pins $pin }
+        }
+    }
+    return $pins
+}
+
+proc top_mean_arrival {pins corner} {
+    set arrivals [lmap pin $pins { top_late_arrival $pin $corner }]
+    expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+}
+
+# For each bank, its registers' mean arrival less the top registers' mean ("registers"), or its
+# registers at the data ports less the top's registers on the same paths ("boundary").
+proc top_bank_clock_offsets {corner {kind registers}} {
+    set inside [top_bank_clock_mean $corner $kind]
+    if {$inside eq ""} { return {} }
+    if {$kind eq "registers"} {
+        set pins {}
+        foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
+            if {![string match u_bank* [get_full_name $pin]]} { lappend pins $pin }
+        }
+        set top_mean [top_mean_arrival $pins $corner]
+    }
     set offsets {}
     foreach bank {u_bank0 u_bank1 u_bank2 u_bank3} {
+        if {$kind eq "boundary"} { set top_mean [top_mean_arrival [top_boundary_clock_pins $bank] $corner] }
         set pin_arrival [top_late_arrival [get_pins $bank/core_clk] $corner]
         dict set offsets $bank [expr {$pin_arrival + $inside - $top_mean}]
     }
@@ -77,19 +115,20 @@ proc top_bank_clock_offsets {corner} {
 }
 
 # The tree builder balances a bank's clock pin against the latest register in the bank's view, so the
-# bank's registers come early on average. Buffers in front of the pin bring their mean arrival to the
-# given aim against the top registers' mean at the slow corner, to within about half a buffer.
+# bank's registers come early. Buffers in front of the pin bring the bank's registers at its data
+# ports to the given aim against the top's registers on the same paths, at the slow corner, to within
+# about half a buffer.
 proc top_delay_bank_clocks {corner aim estimate {most 8}} {
     set added 0
     for {set round 0} {$round < $most} {incr round} {
-        set offsets [top_bank_clock_offsets $corner]
+        set offsets [top_bank_clock_offsets $corner boundary]
         if {$offsets eq {}} {
-            puts "bank clocks: no mean insertion in the bank's view, not delayed"
+            puts "bank clocks: no boundary insertion in the bank's view, not delayed"
             return 0
         }
         set late {}
         dict for {bank offset} $offsets {
-            puts [format "bank clocks: %s %s registers %+.1f ps from the top's mean" $corner $bank $offset]
+            puts [format "bank clocks: %s %s boundary registers %+.1f ps from the top's" $corner $bank $offset]
             if {$offset < $aim - 12.0} { lappend late $bank }
         }
         if {$late eq {}} break
