@@ -88,7 +88,7 @@ $(BANK_DIR)/final.def $(BANK_DIR)/final.v $(BANK_DIR)/final.spef &: $(call bank_
 # GDS from the final database, the kit's cells kept as instances
 GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 BANK_GDS_ENV = GDS_DEF=$(BANK_DIR)/final.def GDS_OUT=$(BANK_DIR)/final.gds \
-  GDS_TECH=$(PLATFORM_DIR)/KLayout/asap7.lyt GDS_EMPTY="$(BANK_MACROS)" \
+  GDS_TECH=$(PLATFORM_DIR)/KLayout/asap7.lyt GDS_EMPTY="$(BANK_MACROS)" GDS_VIA_PREFIX=tcc_bank_ \
   GDS_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(foreach macro,$(BANK_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)" \
   GDS_CELLS="$(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)"
 $(BANK_DIR)/final.gds: $(call hashes,$(BANK_DIR)/final.def flow/common/gds.py)

@@ -3,7 +3,8 @@
 Standard cells stay instances of the kit's own cell layouts; a macro without
 a layout stays an empty cell of its name. Settings come from the environment:
 GDS_DEF, GDS_OUT, GDS_TECH (the platform's .lyt), GDS_LEFS, GDS_CELLS (cell
-GDS files) and GDS_EMPTY (patterns of macros that have no layout).
+GDS files), GDS_EMPTY (patterns of macros that have no layout) and GDS_VIA_PREFIX
+(put before the names of the via cells).
 """
 import fnmatch
 import os
@@ -49,6 +50,14 @@ for cell in layout.each_cell():
         empty.append(cell.name)
 if empty:
     sys.exit(f"gds: {len(empty)} cells have no layout, such as {', '.join(sorted(empty)[:5])}")
+
+# A block's via cells get names of their own: the level above merges this GDS
+# with its own, where a via of the same name may be drawn otherwise.
+prefix = os.environ.get("GDS_VIA_PREFIX", "")
+if prefix:
+    for cell in layout.each_cell():
+        if cell.name.startswith("VIA"):
+            cell.name = prefix + cell.name
 
 layout.write(setting("GDS_OUT"))
 instances = sum(1 for _ in top.each_inst())
