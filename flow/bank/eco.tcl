@@ -57,6 +57,8 @@ report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/design_rules.rpt
 report_clock_skew -digits 1 > $out/skew.rpt
 file copy -force $spef $flow_build/final.spef
+# the copy keeps its source's date, which make would take for an old result
+file mtime $flow_build/final.spef [clock seconds]
 write_db $flow_build/final.odb
 write_def $flow_build/final.def
 write_verilog -remove_cells {FILLER*} $flow_build/final.v
