@@ -659,12 +659,22 @@ macro tree. ``core_clk`` enters at the south edge of the top. The top's tree
 drives the banks' clock pins early by the banks' insertion delay, so that the
 registers on both sides of a bank boundary see the clock within 30 ps of each
 other in flat timing. The tree builder balances a bank's pin against the latest
-register that the bank's timing view gives, while the bank's registers arrive
-about 30 ps earlier on average. Each bank view therefore comes with the mean
-clock arrival of its registers, and buffers in front of each bank's clock pin
-bring that mean to the top registers' mean arrival at the SS corner. ``apb_clk`` enters at the north edge and clocks only
-``tcc_regs`` and its synchronizers in the east strip. The two clocks are
-asynchronous in both modes.
+register that the bank's timing view gives. Each bank view therefore comes with
+the mean clock arrival of all its registers and of the registers at its data
+ports, and the top's tree stage puts buffers in front of a bank's clock pin
+until the bank's port registers come 38 ps before the top's registers on the
+same paths at the SS corner on placement estimates. Routing moves the banks
+about 40 ps later against the top, so the two sides meet on the routed layout.
+
+Inside the bank, M1 to M4 are closed over the tag column and M5 runs north and
+south only, so a clock net cannot cross the column. Every clock net with sinks
+in both channels beside the column gives the sinks of the far channel to a
+buffer at that channel's mouth, so that the tree builder balances each net on a
+length that the router can keep.
+
+``apb_clk`` enters at the north edge and clocks only ``tcc_regs`` and its
+synchronizers in the east strip. The two clocks are asynchronous in both
+modes.
 
 =======  =========  ==========  ========  =====  ==================================
 mode     clock      period      setup     hold   notes
@@ -820,6 +830,14 @@ cells are fed by M5 straps. The static IR drop of 3% per rail is split as 2.0%
 for the top (bumps to bank pins and top cells) and 1.0% inside a bank. The
 macros take 16 mW in each bank and 9 mW in the top at full rate.
 
+The top is fed at a bump array: 16 um pads on a 40 um grid for each rail, the
+VSS array offset by half a pitch, each pad feeding the M9 straps under it. A
+bank's current enters the top's grid at the middle of each of its M5 pins, so
+the pin's resistance from there to the nearest via stack counts in the top's
+drop. The bank's M5 straps, which are its pins, are therefore 0.312 um wide,
+with stacks of two cuts down to its rails, and the top's stacks from M8 to them
+are eight cuts deep.
+
 =========  ====================================  ======================================
 level      edge                                  pins
 =========  ====================================  ======================================
@@ -860,7 +878,7 @@ Measured sizes
 The estimates above are replaced by these measurements. The bank's figures
 are those of its routed layout at ``DEPTH`` = 10 and the top's those of its
 routed layout, both from the sign-off runs recorded in the run table
-(signoff_final). The bank is taller than estimated because its scan flip-flops
+(signoff_second). The bank is taller than estimated because its scan flip-flops
 alone take about 2,600 um2 and every port carries a buffer. The top's own logic
 stays 18% over its estimate of 15,000 cells with ``DEPTH`` set, mostly in the
 export arbiter's receive slots (about 4,230 registers); nothing is padded or
@@ -874,16 +892,16 @@ bank cells                             24,000                  23,632 after synt
 bank cell area                         3,120 um2               4,748 um2 after detailed placement
 ``DEPTH``                              8                       10
 bank outline                           74 x 176 um             75.870 x 219.780 um
-bank utilization (own figure)          53%                     52.6%
-bank utilization (sign-off figure)     78%                     76.5%
+bank utilization (own figure)          53%                     53.0%
+bank utilization (sign-off figure)     78%                     75.9%
 second revision strip depth d          17 rows, 4.59 um        25 rows, 6.750 um
 second revision bank utilization       56%                     not built
 top cells (own logic)                  15,000                  17,719 after synthesis
 top outline                            394 x 192 um            428.544 x 240.840 um
-bank clock insertion delay                                     305 ps at SS
+bank clock insertion delay                                     297 ps at SS (register mean)
 channel stages of each bus             1 (RTL)                 1
 scan chain lengths                                             bank 971 or 972, top core 947, APB 138
-SLVT share, bank and top               at most 25%             6.7% and 13.3%
+SLVT share, bank and top               at most 25%             5.9% and 15.0%
 =====================================  ======================  ======================================
 
 Decisions from the protocol models
@@ -1048,7 +1066,7 @@ coverage is collected in continuous integration from freeze on.
 =========  ===========  ============  ============  ==========================
 level      width (um)   height (um)   area (um2)    partition utilization
 =========  ===========  ============  ============  ==========================
-tcc_bank   75.870       219.780       16,674.7      52.6% (53% planned)
+tcc_bank   75.870       219.780       16,674.7      53.0% (53% planned)
 tcc_top    428.544      240.840       103,210.5     not defined for the top
 =========  ===========  ============  ============  ==========================
 
