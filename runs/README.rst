@@ -39,10 +39,18 @@ run                                     date        stage reached          WNS p
 `tcc_top_signoff`_ first                2026-12-25  sign-off               +4.9      0          +3.7     0         0     --
 `signoff_final`_ tcc_bank               2026-12-25  sign-off               +13.6     0          +6.8 FF  0         0     5,180
 `signoff_final`_ tcc_top                2026-12-25  sign-off               -110.4    -110.4     met      0         0     --
+`tcc_bank_slew_repair`_                 2026-12-25  ECO                    +5.1      0          +2.2 FF  0         0     --
+`tcc_top_chain_pins_bank_clocks`_       2026-12-25  ECO, routed-bank view  +19.4     0          +5.8 FF  0         0     --
+`tcc_top_ir_drop`_ grid trials          2026-12-25  power grid             --        --         --       --        --    --
+`tcc_top_ir_drop`_ bank 0.312 um pins   2026-12-25  ECO                    +4.9      0          +8.1 FF  0         0     --
+`tcc_bank_clock_channels`_              2026-12-25  ECO                    +27.3     0          +5.0 FF  0         0     --
+`signoff_second`_ tcc_bank              2026-12-25  sign-off               +45.3     0          +4.9 FF  0         0     5,082
+`signoff_second`_ tcc_top               2026-12-25  sign-off               +20.8     0          +6.3 FF  0         2453  6,245
 ======================================  ==========  =====================  ========  =========  =======  ========  ====  ========
 
 DRC is not counted before detailed routing, and from routing on it is the router checker's marker
-count; sign-off's KLayout deck found no marker beyond a stock block's in either sign-off run. The
+count; sign-off's KLayout deck found no marker beyond a stock block's in the sign-off runs, but for
+the top's 2,453 M4.W.3 markers of signoff_second, which lie on the SRAM pins inside the banks. The
 first placement's overflow is the count of gcell edges short of tracks that the global router
 reported, the later ones its congestion report. Routed and sign-off rows are on extracted wires:
 the ECO rows by the flow's own extraction, the sign-off rows by sign-off's. Hold is at SS unless
@@ -68,4 +76,9 @@ marked FF. The top's rows rest on a stand-in or on the placed bank's abstract an
 .. _tcc_top_routed_bank_views: tcc_top_routed_bank_views.rst
 .. _tcc_top_signoff: tcc_top_signoff.rst
 .. _signoff_final: signoff_final.rst
+.. _tcc_bank_slew_repair: tcc_bank_slew_repair.rst
+.. _tcc_top_chain_pins_bank_clocks: tcc_top_chain_pins_bank_clocks.rst
+.. _tcc_top_ir_drop: tcc_top_ir_drop.rst
+.. _tcc_bank_clock_channels: tcc_bank_clock_channels.rst
+.. _signoff_second: signoff_second.rst
 

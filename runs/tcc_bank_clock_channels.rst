@@ -41,7 +41,7 @@ variant                                             skew (ps)        spread    r
 ==================================================  ===============  ========  ==================================
 balance step judged by skew, 6 rounds               128.9 to 124.9   117.0     no change
 balance step without timing, 4 rounds               128.9 to 124.5   116.5     no change
-tree buffers at most 20 um apart                    87.6 to 62.4     93.8     insertion 460 to 471 ps
+tree buffers at most 20 um apart                    87.6 to 62.4     93.8      insertion 460 to 471 ps
 non-default rule on half the tree's levels          134.1 to 115.5   107.1     SS -188.1 ps
 clock wires on M2 to M5                             85.2             73.6      10 edges of overflow
 largest span of a sink cluster 10 um                128.4            118.8     no change

@@ -1,5 +1,5 @@
 tcc_top: chain pins under their stripes and bank clock pins on the top's mean
-============================================================================
+=============================================================================
 
 Two misses of signoff_final came from the top's floorplan and clock tree.
 

@@ -1,0 +1,146 @@
+Second sign-off pass of both levels
+===================================
+
+Both levels were rebuilt to GDS from commit 71934c8 and signed off whole: the bank with
+``signoff run signoff/tcc_bank.toml --record`` (build/so/tcc_bank-signoff), then the top with the
+bank as a hardened block (build/so/tcc_top-signoff, also with ``--record``, so runs/signoff.csv
+holds both levels' figures). The project's own scripts then ran on the same final netlists and
+parasitics. Between signoff_final and this pass the bank's slew repair, the top's chain pins and
+bank clock balance, the bump array, the bank's 0.312 um M5 pins and the bank's channel clock
+buffers came in (tcc_bank_slew_repair, tcc_top_chain_pins_bank_clocks, tcc_top_ir_drop,
+tcc_bank_clock_channels).
+
+Verdicts
+--------
+
+=====  ===============  ==================================================================
+level  verdict          failed checks
+=====  ===============  ==================================================================
+bank   SIGNOFF PASS     none; 28 checks passed
+top    SIGNOFF FAIL     drc (M4.W.3, below); ir and levels failed only on pending rows
+                        that nothing fails under any more, which are now removed
+=====  ===============  ==================================================================
+
+::
+
+   SIGNOFF PASS tcc_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   FAIL  drc    rule/M4.W.3: 2453 of 'M4 vertical width may not be an even integer multiple of its minimum width' at (333.83, 15.17) in tcc_top, ... stock blocks have none
+   FAIL  ir     pending/drop/VDD: nothing fails under the pending row tcc_top:ir:drop/VDD: remove the row
+   FAIL  levels pending/*: nothing fails under the pending row tcc_top:levels: remove the row
+   SIGNOFF FAIL tcc_top (not signed off): 26 passed; failed: ir, drc, levels
+
+Every other check passed at the top, lvs among them (see the short below).
+
+Figures
+-------
+
+==========================================  ==================  ==================
+figure                                      tcc_bank            tcc_top
+==========================================  ==================  ==================
+setup slack, func, SS                       +45.3 ps            +20.8 ps
+hold slack, FF                              +4.9 ps             +6.3 ps
+hold slack, SS                              +20.0 ps            +34.0 ps
+cells after synthesis (sign-off count)      23,632              17,697 (own)
+placed cells                                30,917              52,078 (own); 112,180 with the banks
+clock latency, SS                           307 ps              451 ps
+clock skew, SS                              30.4 ps             76.5 ps
+port skew                                   16.3 ps             33.8 ps
+register clock-pin slew, TT                 36.8 ps             35.6 ps
+static drop (worst rail)                    0.32%               1.78% VDD, 1.74% VSS
+power, TT                                   37.1 mW             170.5 mW
+mutants caught (all, control)               29 of 30, 17 of 20  28 of 30, 20 of 20
+line and branch coverage                    100%, 100%          99.9%, 99.7%
+DRC                                         0                   2,453 M4.W.3 (tool item)
+==========================================  ==================  ==================
+
+The top's M4.W.3 markers
+------------------------
+
+Each marker is a 0.312 x 0.096 um M4 pad of a bank via from the bank's M5 strap down to an SRAM's
+M4 supply pin, which is 0.096 um high itself. The top's run draws the LEF pins of the black-box
+macros placed at the top, but not those of the SRAMs inside a bank, so there the pads stand alone.
+The bank's own run draws its SRAMs' pins and reads no M4.W.3 marker. The new script
+scripts/signoff/sram_pin_vias.py places every SRAM's supply pins through the bank's and the top's
+DEF, and finds all 2,453 markers on them:
+
+::
+
+   sram_pin_vias: 2453 markers of M4.W.3, 2453 on SRAM supply pins inside 4 banks, 0 elsewhere
+
+signoff/pending keeps the item as a tool item. The top run of signoff_final was cut short in its
+drc, and the one before it (tcc_top_signoff) read no such marker; whether its sampled windows held
+any of these pads was not checked.
+
+A short found on the way
+------------------------
+
+The first top run of this pass (on the bank before its channel clock buffers) read one lvs short:
+
+::
+
+   fail shorts: 1 shorts: VDD to VSS to _00075_ to _00078_ (the database has no metal on M4 at 2.280 120.390 um)
+
+At that point the top's own M2-to-M5 stack holds two shapes on M4 under one cell name,
+VIA_VIA45_1_5_58_58: the top's 0.278 x 0.024 um pad and the bank's 0.312 x 0.096 um pad. The
+bank's via of the same name, drawn differently, had been merged into the top's via cell when the
+bank's GDS was read in, so every top stack took the larger pad. The bank's via cells now carry the
+prefix ``tcc_bank_`` (flow/common/gds.py), and the top's lvs passes.
+
+Own scripts
+-----------
+
+==================  =======  ==================================================================
+script              verdict  figure
+==================  =======  ==================================================================
+flat timing         FAIL     setup +18.9 ps func SS, +208.0 ps FF; hold +19.0 ps SS, +5.0 ps
+                             FF; boundary skew over 30 ps on 14 of 32 items
+clock levels        PASS     bank registers -7.5 to -0.6 ps against the top's mean at SS,
+                             +11.1 to +16.4 ps at FF
+clock-pin slew      PASS     no constraint sets a clock-path slew limit, so nothing is held
+utilization         PASS     bank 53.0% against 53.0% within 2 points
+channels            PASS     10.098 um between banks, at most 12
+SLVT share          PASS     bank 5.9% (1,814 of 30,917 cells), top 15.0% (7,804 of 52,078)
+IR of both levels   PASS     VDD 0.30% + 1.78% = 2.08%, VSS 0.32% + 1.74% = 2.05%, at most 3%
+scan flush          PASS     all 8 bank chains and all 40 top chains flush with their length
+four-state          PASS     no control output unknown after both resets (3,350 core and
+                             335 APB samples)
+SRAM pin vias       PASS     2,453 of 2,453 markers on SRAM supply pins
+==================  =======  ==================================================================
+
+Flat boundary skew, functional mode (capture less launch clock arrival):
+
+::
+
+   func/SS u_bank2 output: 1276 paths, -14.2 to 49.2 ps MISS (worst u_bank2/u_expq.bex_key[15] to u_export_arb.g_bank[2].g_slot[1].data_q[15])
+   func/FF u_bank0 input: 1624 paths, 5.5 to 32.3 ps MISS (worst u_export_arb.bex_credit[0] to u_bank0/u_expq.credit_q)
+   func/FF u_bank1 input: 1624 paths, 10.7 to 33.4 ps MISS (worst ch_stb_bytes_q[1] to u_bank1/u_inq.g_slot[2].slot_q[81])
+   func/FF u_bank1 output: 1172 paths, -35.3 to -3.0 ps MISS (worst u_bank1/u_expq.bex_valid to u_export_arb.select_index_q[0])
+   func/FF u_bank2 output: 1276 paths, -30.2 to 20.5 ps MISS (worst u_bank2/u_expq.bex_valid to u_export_arb.count_q[2][1])
+   func/FF u_bank3 input: 1624 paths, 5.7 to 31.0 ps MISS (worst u_export_arb.bex_credit[3] to u_bank3/u_expq.credit_q)
+   func/FF u_bank3 output: 1199 paths, -31.1 to -0.9 ps MISS (worst u_bank3/u_expq.bex_valid to u_export_arb.select_index_q[0])
+
+The shift mode reads the same. At SS only bank 2's outputs miss: the top's clock-tree stage gave
+the clock gates of the arbiter's slots for bank 2 a delay buffer each for setup on their enables,
+which puts those slot registers later than the rest of the top's tree. At FF the banks' trees
+stand 10 to 16 ps later against the top's mean than at SS, since the two levels' trees scale
+differently between the corners, and six items miss by 0.2 to 5.3 ps.
+
+Boundary skew before and after this pass, functional mode at SS (register paths only):
+
+============================================  ==================  ==================
+layout                                        range               items over 30 ps
+============================================  ==================  ==================
+bank pins balanced on all registers' mean     -74.4 to +55.9 ps   8 of 8
+balanced on the registers at the data ports   -47.9 to +36.3 ps   6 of 8
+and the bank's channel clock buffers          -29.7 to +49.2 ps   1 of 8
+============================================  ==================  ==================
+
+Surviving mutants
+-----------------
+
+As in signoff_final: at the top, bit 2 of the walker's pending mask stuck at 1 and a constant of
+the clear operation's room test; at the bank, a drain-buffer request without a valid walk
+operation. No specified output changes for any of them, and both levels are within their bars.
+
+Not run in this pass: the flow's equivalence proof of the final netlists (sign-off's equiv and
+rtl checks passed at both levels), and the second revision.
