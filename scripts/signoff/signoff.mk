@@ -252,9 +252,9 @@ signoff-scripts-selftest:
 # make signoff: both levels to GDS, the sign-off command on each, then the
 # scripts above. Only SIGNOFF PASS counts for a level, since an open run still
 # exits 0.
-SO_BANK_FINAL ?= $(BANK_DIR)/final.def $(BANK_DIR)/final.v $(BANK_DIR)/final.spef $(BANK_DIR)/final.gds \
+SO_BANK_FINAL ?= $(BANK_DIR)/synth.v $(BANK_DIR)/final.def $(BANK_DIR)/final.v $(BANK_DIR)/final.spef $(BANK_DIR)/final.gds \
   $(BANK_DIR)/tcc_bank.lef $(foreach corner,SS TT FF,$(BANK_DIR)/tcc_bank_$(corner).lib)
-SO_TOP_FINAL ?= $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef $(TOP_DIR)/final.gds
+SO_TOP_FINAL ?= $(TOP_DIR)/synth.v $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef $(TOP_DIR)/final.gds
 # A line that names $(MAKE) runs even under make -n, so the sign-off runs stand
 # on lines of their own, and the failures are collected in a file.
 SO_FAILED := $(SO_DIR)/signoff.failed
