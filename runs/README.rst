@@ -46,6 +46,8 @@ run                                     date        stage reached          WNS p
 `tcc_bank_clock_channels`_              2026-12-25  ECO                    +27.3     0          +5.0 FF  0         0     --
 `signoff_second`_ tcc_bank              2026-12-25  sign-off               +45.3     0          +4.9 FF  0         0     5,082
 `signoff_second`_ tcc_top               2026-12-25  sign-off               +20.8     0          +6.3 FF  0         2453  6,245
+`signoff_second`_ release tcc_bank      2026-12-25  sign-off, clean clone  +45.3     0          +4.9 FF  0         0     5,082
+`signoff_second`_ release tcc_top       2026-12-25  sign-off, clean clone  +20.8     0          +6.3 FF  0         2453  6,245
 ======================================  ==========  =====================  ========  =========  =======  ========  ====  ========
 
 DRC is not counted before detailed routing, and from routing on it is the router checker's marker

@@ -135,6 +135,31 @@ balanced on the registers at the data ports   -47.9 to +36.3 ps   6 of 8
 and the bank's channel clock buffers          -29.7 to +49.2 ps   1 of 8
 ============================================  ==================  ==================
 
+Release run from a clean checkout
+---------------------------------
+
+``make signoff`` was run in a fresh clone of commit 9ddbcd5 with an empty build folder
+(``SO_THREADS=6``). It rebuilt both levels to GDS, with final DEF and netlists equal byte for byte
+to those of the pass above, ran the sign-off command on the bank and then the top, and then the
+project's scripts:
+
+::
+
+   SIGNOFF PASS tcc_bank: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF OPEN tcc_top (not signed off): 28 passed; open: drc; not applicable: lock, frozen, antenna, rebuilt, faults
+   flat_check: FAIL timing: setup and hold 0 sessions, boundary skew 14 items
+   signoff-scripts: FAIL signoff-flat-timing
+   make signoff: FAIL tcc_top scripts
+
+Every figure equals the pass above, and both levels' record checks passed against
+runs/signoff.csv. Every other script passed. lock reads N/A in the clone, which stands where no
+locked copy of the limits is found; the pass above, in the working checkout, passed lock.
+
+The first release run, at commit 4869a10, stopped the bank's size, equiv and gatesim checks on a
+missing build/tcc_bank/synth.v, which ``make bank`` copies but ``make signoff`` did not build, and
+its record check then missed synth_cells. Commit 9ddbcd5 adds both levels' synth.v to what
+``make signoff`` builds first.
+
 Surviving mutants
 -----------------
 

@@ -11,19 +11,22 @@ registers in [doc/interface.rst](doc/interface.rst), and the review of the plan 
 
 ![routed tcc_top, M6 and M7 over the four banks](doc/tcc_top_routed.png)
 
-**Status: first revision; `tcc_bank` signed off, `tcc_top` open on one tool item.** The bank
-passes every check of the sign-off command (SIGNOFF PASS). The top passes every check but drc,
-whose only rule broken (M4.W.3) lies on the SRAM pins inside the banks that the top's run does
-not draw; it stands as a tool item in [signoff/pending](signoff/pending). The project's own flat
-timing across the hierarchy still misses the 30 ps boundary-skew target on 14 of 32 items, and
-the second revision is not built. The RTL is frozen.
+**Status: first revision. `tcc_bank` is SIGNOFF PASS; `tcc_top` is SIGNOFF OPEN on one tool
+item.** The top passes every check of the sign-off command but drc, whose only rule broken
+(M4.W.3) lies on the SRAM pins inside the banks that the top's run does not draw; it stands as a
+tool item in [signoff/pending](signoff/pending). The project's own flat timing across the
+hierarchy still misses the 30 ps boundary-skew target on 14 of 32 items, and the second revision
+is not built. The RTL is frozen. These verdicts come from `make signoff` in a clean checkout of
+commit `9ddbcd5`.
 
 ## Targets and results
 
 Figures come from run signoff_second ([runs/signoff_second.rst](runs/signoff_second.rst)): both
 levels built to GDS from commit `71934c8`, signed off whole, and the project's own scripts run
-on the same final netlists and parasitics. Timing is at SS with 5% OCV unless noted; paths that
-touch the SRAMs rest on their typical-only views and are estimates.
+on the same final netlists and parasitics. The release run, `make signoff` in a clean checkout of
+commit `9ddbcd5`, rebuilt the same layouts byte for byte and gave the same figures. Timing is at
+SS with 5% OCV unless noted; paths that touch the SRAMs rest on their typical-only views and are
+estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -57,8 +60,8 @@ Closed: the specification, interface and review documents; the Murphi models
 at commit `ca2bebf` with the outlines above; the testbench with both figures; mutants and
 coverage at both levels, coverage in continuous integration; both levels routed to GDS with
 scan chains, clock trees and a scripted ECO stage; a whole `signoff run` at both levels, the
-bank's SIGNOFF PASS; the project's own sign-off scripts, each seen to fail on a bad input
-(`make signoff-scripts-selftest`).
+bank's SIGNOFF PASS; `make signoff` from a clean checkout; the project's own sign-off scripts,
+each seen to fail on a bad input (`make signoff-scripts-selftest`).
 
 Open, each in [signoff/pending](signoff/pending) with its figure:
 
@@ -66,7 +69,7 @@ Open, each in [signoff/pending](signoff/pending) with its figure:
   The top's run draws the LEF pins of the black-box macros placed at the top, not those inside
   a bank, so these pads stand alone there; the bank's own run, which draws them, is clean. This
   is kept open as a tool item, and `make signoff-sram-pin-vias` stands in for it, finding every
-  marker on such a pin. The top's verdict is SIGNOFF FAIL until the item is settled;
+  marker on such a pin. The top's verdict is SIGNOFF OPEN, not PASS, while the item stands;
 - flat boundary skew: 14 of 32 items over 30 ps, at SS only bank 2's outputs (up to +49.2 ps,
   into arbiter slots whose clock gates took a delay buffer), at FF six items by 0.2 to 5.3 ps;
 - the second revision (north strip removed, pins compared) is not built;
@@ -77,7 +80,7 @@ Open, each in [signoff/pending](signoff/pending) with its figure:
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of continuous integration (about 20 minutes): `signoff run --only lock,design,bench,coverage,mutants` at both levels, the bank through global placement with its flow checks, the equivalence proof of that netlist, the floorplan check and its broken-input case, and `signoff run --early` at both levels |
+| `make ci` | the test command of continuous integration (about 10 minutes on this machine): `signoff run --only lock,design,bench,coverage,mutants` at both levels, the bank through global placement with its flow checks, the equivalence proof of that netlist, the floorplan check and its broken-input case, and `signoff run --early` at both levels |
 | `make bank` | the bank to GDS, with its LEF and one Liberty view per corner |
 | `make top-final` | the top to GDS, with the bank's GDS merged |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on the bank and then the top, and the project's own sign-off scripts |
