@@ -3,12 +3,9 @@ tcc_bank: clock nets across the tag column
 
 With 0.312 um M5 straps the routed bank's registers spread over 105 ps of clock arrival at SS
 (276.6 to 381.6 ps), against 23 ps after the tree was built (255 to 279 ps on placement
-estimates). The spread came in at global routing:
-
-::
-
-   [INFO CTS-0903] Estimated: skew 128.9 ps, slew 65.2 ps, setup slack -250.6 ps, hold slack -66.7 ps, 22 pins over a limit.
-   [WARNING CTS-0929] The skew of core_clk is 124.9 ps (128.9 before), over -max_skew.
+estimates). The spread came in at global routing, where the router's estimate read 128.9 ps of
+skew with 22 clock pins over a limit, and the balance step left 124.9 ps (the log lines stand in
+tools/logs/tcc_bank_clock_channels.txt).
 
 =====================================  ==============  ==============  ==============
 register arrivals, SS                  after the tree  global route    routed
@@ -50,8 +47,7 @@ buffers at the far sinks' centroid                  95.2 to 65.5     57.5      S
 BUFx4f at the channel mouths, dont_touch            53.5 to 47.6     38.0      overflow 0, hold +27.4 ps
 ==================================================  ===============  ========  ==================================
 
-Without dont_touch on the mouth buffers, the tree builder copied 36 gates of the clock network
-(CTS-0908).
+Without dont_touch on the mouth buffers, the tree builder copied 36 gates of the clock network.
 
 Fix (flow/bank/cts.tcl)
 -----------------------

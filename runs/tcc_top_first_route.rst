@@ -28,7 +28,7 @@ arbiter's one-hot grant removed its select from the worst paths (``select_q[1]``
 Congestion in the south margin
 ------------------------------
 
-The first global route overflowed (GRT-0232, 232 gcell edges, up to 155% near x 109, y 6 um). The
+The first global route overflowed (232 gcell edges, up to 155% near x 109, y 6 um). The
 south margin under the banks was 8.64 um deep, and placement had filled it with the repeaters of the
 export records, over 300 bits from each bank's south edge. The margin was deepened to 12.96 um and
 held to a third of the density during global placement, which sends the repeaters to the channels.
