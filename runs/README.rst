@@ -43,6 +43,10 @@ run                                     date        stage reached          WNS p
 `tcc_top_chain_pins_bank_clocks`_       2026-12-25  ECO, routed-bank view  +19.4     0          +5.8 FF  0         0     --
 `tcc_top_ir_drop`_ grid trials          2026-12-25  power grid             --        --         --       --        --    --
 `tcc_top_ir_drop`_ bank 0.312 um pins   2026-12-25  ECO                    +4.9      0          +8.1 FF  0         0     --
+`tcc_top_boundary_balance`_ A           2026-12-25  ECO, GDS               +8.3      0          +3.8 FF  0         0     6,267
+`tcc_bank_clock_channels`_ before       2026-12-25  sign-off               +12.5     0          +7.7 FF  0         0     5,237
+`tcc_top_boundary_balance`_ B           2026-12-25  ECO, GDS, trial        +5.5      0          +6.5 FF  0         0     6,285
+`signoff_second`_ first top run         2026-12-25  sign-off, cut short    met       0          met      0         --    --
 `tcc_bank_clock_channels`_              2026-12-25  ECO                    +27.3     0          +5.0 FF  0         0     --
 `signoff_second`_ tcc_bank              2026-12-25  sign-off               +45.3     0          +4.9 FF  0         0     5,082
 `signoff_second`_ tcc_top               2026-12-25  sign-off               +20.8     0          +6.3 FF  0         2453  6,245
@@ -83,4 +87,5 @@ marked FF. The top's rows rest on a stand-in or on the placed bank's abstract an
 .. _tcc_top_ir_drop: tcc_top_ir_drop.rst
 .. _tcc_bank_clock_channels: tcc_bank_clock_channels.rst
 .. _signoff_second: signoff_second.rst
+.. _tcc_top_boundary_balance: tcc_top_boundary_balance.rst
 

@@ -57,9 +57,9 @@ The top's M4.W.3 markers
 ------------------------
 
 Each marker is a 0.312 x 0.096 um M4 pad of a bank via from the bank's M5 strap down to an SRAM's
-M4 supply pin, which is 0.096 um high itself. The top's run draws the LEF pins of the black-box
-macros placed at the top, but not those of the SRAMs inside a bank, so there the pads stand alone.
-The bank's own run draws its SRAMs' pins and reads no M4.W.3 marker. The new script
+M4 supply pin, which is 0.096 um high itself. In the top's run the pads stand alone: the SRAM pins
+inside the banks are not drawn there, while the top's own FIFO macros are taken as their LEF pins.
+The bank's own run takes its SRAMs as their LEF pins and reads no M4.W.3 marker. The new script
 scripts/signoff/sram_pin_vias.py places every SRAM's supply pins through the bank's and the top's
 DEF, and finds all 2,453 markers on them:
 
@@ -74,7 +74,10 @@ any of these pads was not checked.
 A short found on the way
 ------------------------
 
-The first top run of this pass (on the bank before its channel clock buffers) read one lvs short:
+The first top run of this pass (commit 9ba6972, on the bank before its channel clock buffers) was
+stopped in its drc once that bank was replaced. Its other checks had passed, slack among them (36 of
+36 items), except ir, on the two pending rows that nothing failed under any more, and lvs, which read
+one short:
 
 ::
 
@@ -121,9 +124,9 @@ Flat boundary skew, functional mode (capture less launch clock arrival):
 
 The shift mode reads the same. At SS only bank 2's outputs miss: the top's clock-tree stage gave
 the clock gates of the arbiter's slots for bank 2 a delay buffer each for setup on their enables,
-which puts those slot registers later than the rest of the top's tree. At FF the banks' trees
-stand 10 to 16 ps later against the top's mean than at SS, since the two levels' trees scale
-differently between the corners, and six items miss by 0.2 to 5.3 ps.
+which puts those slot registers later than the rest of the top's tree. At FF the banks' registers
+stand 11 to 16 ps after the top's mean, against 1 to 8 ps before it at SS, since the two levels'
+trees scale differently between the corners, and six items miss by 0.2 to 5.3 ps.
 
 Boundary skew before and after this pass, functional mode at SS (register paths only):
 
@@ -163,9 +166,24 @@ its record check then missed synth_cells. Commit 9ddbcd5 adds both levels' synth
 Surviving mutants
 -----------------
 
-As in signoff_final: at the top, bit 2 of the walker's pending mask stuck at 1 and a constant of
-the clear operation's room test; at the bank, a drain-buffer request without a valid walk
-operation. No specified output changes for any of them, and both levels are within their bars.
+The same survivors in the pass and in the release run:
+
+::
+
+   tcc_top  survivor 9 (all): rtl/tcc_walker.sv:99: bit 2 of 'pass_step ? '1 : pass_left' stuck at 1, in the logic of u_walker.pass_pending_q
+   tcc_top  survivor 18 (all): rtl/tcc_rmw.sv:122: bit 2 of a constant inverted in 'walk_need == '0', in the logic of u_bank0.u_rmw.issue_walk
+   tcc_bank survivor 5 (all): rtl/tcc_bank.sv:117: walk_head_valid stuck at 1 in 'walk_head_valid && (walk_head_op == WALK_DRAIN)', in the logic of u_preagg.flush_request
+   tcc_bank survivor 94 (control): rtl/tcc_preagg.sv:317: u_preagg.u_drain_gate.enable inverted as the condition of 'flush_in_register <= ...', in the logic of u_preagg.flush_in_register
+   tcc_bank survivor 97 (control): rtl/tcc_bank_inq.sv:35: 'push || !ring_empty' stuck at 1 in 'head_free && (push || !ring_empty)', in the logic of u_inq.head_load
+   tcc_bank survivor 100 (control): rtl/tcc_preagg.sv:185: u_preagg.alloc[9] inverted in 'valid_q || alloc[i]', in the logic of u_preagg.g_entry[9].valid_q
+
+The three of the "all" set were judged in signoff_final to leave every specified output unchanged:
+the walker's repeated walk operation during a flush, which only lengthens it; the clear operation's
+room test, which meets no drain since the buffers are empty during the store clear; and a drain
+request without a valid walk operation, which only a slot's stale contents after reset could
+raise. The three control survivors of the bank were not analysed and have no test that kills them;
+entry 9 is the last of the ten buffer entries, and whether the bench fills it was not checked. Both levels are within their
+bars (bank 29 of 30 and 17 of 20, top 28 of 30 and 20 of 20).
 
 Not run in this pass: the flow's equivalence proof of the final netlists (sign-off's equiv and
 rtl checks passed at both levels), and the second revision.

@@ -14,6 +14,11 @@ all registers                          255 to 279 ps   304 to 426 ps   277 to 38
 behind u_rmw.u_write_gate (333)        --              322 to 426 ps   293 to 382 ps
 =====================================  ==============  ==============  ==============
 
+The bank in this state (commit 25f75d8) passed its whole sign-off, build/so/tcc_bank-signoff before
+this change: SIGNOFF PASS, setup +12.5 ps at SS, hold +7.7 ps at FF, clock skew 97.7 ps, port skew
+38.9 ps. The spread mattered at the top, where it put the registers on the two sides of the banks'
+data pins up to 74 ps apart in flat timing (tcc_top_boundary_balance).
+
 Cause
 -----
 
@@ -75,6 +80,7 @@ write gate's branch, SS                    293 to 381.6 ps    298.4 to 313.1 ps
 registers at the data ports, SS            277.2 to 342.0 ps  284.3 to 310.6 ps
 =========================================  =================  =================
 
-The tree is about 20 ps deeper (insertion 285 to 309 ps after the tree, against 266 to 287), which
+In sign-off (signoff_second, commit 71934c8) the bank then read setup +45.3 ps, hold +4.9 ps at
+FF, clock skew 30.4 ps and port skew 16.3 ps. The tree is about 20 ps deeper (insertion 285 to 309 ps after the tree, against 266 to 287), which
 the top's clock-tree stage takes from the bank's .clock files. Hold margins are smaller at both
 corners and still met.

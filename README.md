@@ -11,6 +11,8 @@ registers in [doc/interface.rst](doc/interface.rst), and the review of the plan 
 
 ![routed tcc_top, M6 and M7 over the four banks](doc/tcc_top_routed.png)
 
+*The routed top of run signoff_second (layouts of commit `71934c8`), drawn by `make top-routed-picture`.*
+
 **Status: first revision. `tcc_bank` is SIGNOFF PASS; `tcc_top` is SIGNOFF OPEN on one tool
 item.** The top passes every check of the sign-off command but drc, whose only rule broken
 (M4.W.3) lies on the SRAM pins inside the banks that the top's run does not draw; it stands as a
@@ -24,7 +26,8 @@ commit `9ddbcd5`.
 Figures come from run signoff_second ([runs/signoff_second.rst](runs/signoff_second.rst)): both
 levels built to GDS from commit `71934c8`, signed off whole, and the project's own scripts run
 on the same final netlists and parasitics. The release run, `make signoff` in a clean checkout of
-commit `9ddbcd5`, rebuilt the same layouts byte for byte and gave the same figures. Timing is at
+commit `9ddbcd5`, rebuilt the same layouts byte for byte and gave the same figures; its check
+lines stand in [runs/signoff_second_release.txt](runs/signoff_second_release.txt). Timing is at
 SS with 5% OCV unless noted; paths that touch the SRAMs rest on their typical-only views and are
 estimates.
 
@@ -63,18 +66,22 @@ scan chains, clock trees and a scripted ECO stage; a whole `signoff run` at both
 bank's SIGNOFF PASS; `make signoff` from a clean checkout; the project's own sign-off scripts,
 each seen to fail on a bad input (`make signoff-scripts-selftest`).
 
-Open, each in [signoff/pending](signoff/pending) with its figure:
+Open (the first two stand in [signoff/pending](signoff/pending) with their figures):
 
 - the top's drc: 2,453 markers of M4.W.3, each a bank via pad on an SRAM's 0.096 um supply pin.
-  The top's run draws the LEF pins of the black-box macros placed at the top, not those inside
-  a bank, so these pads stand alone there; the bank's own run, which draws them, is clean. This
-  is kept open as a tool item, and `make signoff-sram-pin-vias` stands in for it, finding every
+  The top's run does not draw the SRAM pins inside the banks, so these pads stand alone there;
+  the bank's own run, which takes its SRAMs as their LEF pins, is clean. This is kept open as
+  a tool item, and `make signoff-sram-pin-vias` stands in for it, finding every
   marker on such a pin. The top's verdict is SIGNOFF OPEN, not PASS, while the item stands;
 - flat boundary skew: 14 of 32 items over 30 ps, at SS only bank 2's outputs (up to +49.2 ps,
   into arbiter slots whose clock gates took a delay buffer), at FF six items by 0.2 to 5.3 ps;
 - the second revision (north strip removed, pins compared) is not built;
-- two mutants survive at the top and one of 30 at the bank, each where no specified output
-  changes; they are within the bars and listed in runs/signoff_second.rst.
+- surviving mutants, within the bars but without a test that kills them: at the top two of 30
+  (none of the 20 control mutants); at the bank one of 30 and three of the 20 control mutants
+  (the drain gate's enable in the flush register's load, the input queue's head load, and buffer
+  entry 9's valid bit). The three survivors of the full sets were judged to leave every
+  specified output unchanged; the bank's control survivors were not analysed. All are listed
+  in runs/signoff_second.rst.
 
 ## Building
 
