@@ -1,9 +1,9 @@
 """Markers of one DRC rule at the top that must all lie on the M4 supply pins
 of the SRAMs inside the banks.
 
-The top's sign-off draws the LEF pins of black-box macros placed at the top
-alone, so the M4 supply pins of the SRAMs inside a bank are missing there, and
-the bank's via pads on them stand alone as 0.096 um high M4. This script holds
+The top's sign-off does not draw the M4 supply pins of the SRAMs inside a
+bank, so the bank's via pads on them stand alone there as 0.096 um high M4,
+while the bank's own sign-off reads them clean. This script holds
 every marker of that rule to those pins, taken from the LEF, the bank's DEF and
 the top's DEF.
 """
