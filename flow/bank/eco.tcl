@@ -45,6 +45,60 @@ slack_summary after
 set rules_missed [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts "eco: after, $rules_missed slew and capacitance violations"
 
+# M4 pads on the SRAM pins
+# pdngen draws each M4-to-M5 via's M4 pad over the whole crossing with an SRAM's
+# 0.096 um pin. The top's view of the bank does not draw the SRAMs' pins, and
+# there a lone pad of that height, an even multiple of M4's minimum width, breaks
+# M4.W.3. Each such via is redrawn here with its pad cut to the height of its
+# cuts, inside the pin, so that only supply metal changes on the routed bank.
+set block [ord::get_db_block]
+set trimmed {}
+foreach via [$block getVias] {
+  set pad ""
+  set cut_low ""
+  foreach box [$via getBoxes] {
+    set layer [[$box getTechLayer] getName]
+    if {$layer eq "M4"} { set pad $box }
+    if {$layer eq "V4"} {
+      set cut_low [$box yMin]
+      set cut_high [$box yMax]
+    }
+  }
+  if {$pad eq "" || $cut_low eq ""} { continue }
+  if {[$pad yMin] >= $cut_low && [$pad yMax] <= $cut_high} { continue }
+  set copy [odb::dbVia_create $block [$via getName]_pad]
+  foreach box [$via getBoxes] {
+    set low [$box yMin]
+    set high [$box yMax]
+    if {$box eq $pad} {
+      set low $cut_low
+      set high $cut_high
+    }
+    odb::dbBox_create $copy [$box getTechLayer] [$box xMin] $low [$box xMax] $high
+  }
+  dict set trimmed [$via getName] $copy
+}
+set redrawn 0
+foreach net [$block getNets] {
+  if {![$net isSpecial]} { continue }
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia]} { continue }
+      set via [$sbox getBlockVia]
+      if {$via eq "NULL" || ![dict exists $trimmed [$via getName]]} { continue }
+      lassign [$sbox getViaXY] x y
+      set shape [$sbox getWireShapeType]
+      odb::dbSBox_destroy $sbox
+      odb::dbSBox_create $swire [dict get $trimmed [$via getName]] $x $y $shape
+      incr redrawn
+    }
+  }
+}
+puts "eco: $redrawn M4-to-M5 vias on SRAM pins redrawn with pads of their cuts' height"
+if {$redrawn == 0} {
+  error "eco: no M4-to-M5 via on an SRAM pin found"
+}
+
 # final database, netlist and extracted wires
 checks_supplies $out/supplies
 detailed_route -check_only -output_drc $out/drc.rpt

@@ -159,15 +159,9 @@ signoff-slvt: $(SO_BANK_DEF) $(SO_TOP_DEF)
 signoff-ir-levels:
 	$(PYTHON) $(SO_SCRIPTS)/ir_levels.py --bank $(SO_BANK_RUN)/report.json --top $(SO_TOP_RUN)/report.json --limit 3.0
 
-# the top's M4.W.3 markers, which stand on the SRAM pins inside the banks (signoff/pending)
-so_sram_pin_vias = $(PYTHON) $(SO_SCRIPTS)/sram_pin_vias.py $(1) --rule M4.W.3 --top-def $(SO_TOP_DEF) \
-  --bank-def $(SO_BANK_DEF) --lefs $(foreach macro,$(BANK_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) $(SO_BANK_LEF) --srams $(BANK_MACROS)
-signoff-sram-pin-vias: $(SO_TOP_DEF) $(SO_BANK_DEF) $(SO_BANK_LEF)
-	$(call so_sram_pin_vias,$(SO_TOP_RUN)/drc/violations.txt)
-
 # every script, each run even when another fails
 SO_CHECKS := signoff-flat-timing signoff-clock-levels signoff-clock-slew signoff-scan signoff-xprop \
-  signoff-utilization signoff-channels signoff-slvt signoff-ir-levels signoff-sram-pin-vias
+  signoff-utilization signoff-channels signoff-slvt signoff-ir-levels
 signoff-scripts:
 	@failed=""; for check in $(SO_CHECKS); do \
 	  echo "== $$check"; $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
@@ -237,11 +231,6 @@ signoff-slvt-broken: $(SO_TOP_DEF)
 signoff-ir-levels-broken:
 	@mkdir -p $(SO_BROKEN)
 	@$(call so_must_fail,$(PYTHON) $(SO_SCRIPTS)/ir_levels.py --bank tests/cases/signoff/ir_bank.json --top tests/cases/signoff/ir_top.json --limit 3.0,$(SO_BROKEN)/ir.log,IR drop of both levels,'MISS')
-
-# one marker moved 10 um west, into the channel beside the SRAM
-signoff-sram-pin-vias-broken: $(SO_TOP_DEF) $(SO_BANK_DEF) $(SO_BANK_LEF)
-	@mkdir -p $(SO_BROKEN)
-	@$(call so_must_fail,$(call so_sram_pin_vias,tests/cases/signoff/drc_m4_off_pin.txt),$(SO_BROKEN)/sram_pin_vias.log,SRAM pin vias,'not on an SRAM supply pin')
 
 signoff-scripts-selftest:
 	@failed=""; for check in $(SO_CHECKS); do \
