@@ -879,7 +879,8 @@ Measured sizes
 The estimates above are replaced by these measurements. The bank's figures
 are those of its routed layout at ``DEPTH`` = 10 and the top's those of its
 routed layout, both from the sign-off runs recorded in the run table
-(signoff_second, layouts of commit 71934c8). The bank is taller than estimated because its scan flip-flops
+(signoff_third, layouts of commit 07e11e7, whose figures equal those of
+signoff_second). The bank is taller than estimated because its scan flip-flops
 alone take about 2,600 um2 and every port carries a buffer. The top's own logic
 stays 18% over its estimate of 15,000 cells with ``DEPTH`` set, mostly in the
 export arbiter's receive slots (about 4,230 registers); nothing is padded or
@@ -1074,4 +1075,5 @@ tcc_top    428.544      240.840       103,210.5     not defined for the top
 =========  ===========  ============  ============  ==========================
 
 The bank's utilization is measured by the definition above, on the placed
-database of the frozen RTL (signoff_second, layouts of commit 71934c8).
+database of the frozen RTL (signoff_third, layouts of commit 07e11e7, whose
+figures equal those of signoff_second).

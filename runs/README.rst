@@ -52,11 +52,15 @@ run                                     date        stage reached          WNS p
 `signoff_second`_ tcc_top               2026-12-25  sign-off               +20.8     0          +6.3 FF  0         2453  6,245
 `signoff_second`_ release tcc_bank      2026-12-25  sign-off, clean clone  +45.3     0          +4.9 FF  0         0     5,082
 `signoff_second`_ release tcc_top       2026-12-25  sign-off, clean clone  +20.8     0          +6.3 FF  0         2453  6,245
+`signoff_third`_ grid-stage trial       2026-12-25  sign-off, timing only  +39.9     0          +6.1 FF  0         --    --
+`signoff_third`_ tcc_bank               2026-12-25  sign-off               +45.3     0          +4.9 FF  0         0     5,082
+`signoff_third`_ tcc_top                2026-12-25  sign-off               +20.8     0          +6.3 FF  0         0     6,245
 ======================================  ==========  =====================  ========  =========  =======  ========  ====  ========
 
 DRC is not counted before detailed routing, and from routing on it is the router checker's marker
 count; sign-off's KLayout deck found no marker beyond a stock block's in the sign-off runs, but for
-the top's 2,453 M4.W.3 markers of signoff_second, which lie on the SRAM pins inside the banks. The
+the top's 2,453 M4.W.3 markers of signoff_second, which lay on the SRAM pins inside the banks and
+are gone in signoff_third. The
 first placement's overflow is the count of gcell edges short of tracks that the global router
 reported, the later ones its congestion report. Routed and sign-off rows are on extracted wires:
 the ECO rows by the flow's own extraction, the sign-off rows by sign-off's. Hold is at SS unless
@@ -88,4 +92,4 @@ marked FF. The top's rows rest on a stand-in or on the placed bank's abstract an
 .. _tcc_bank_clock_channels: tcc_bank_clock_channels.rst
 .. _signoff_second: signoff_second.rst
 .. _tcc_top_boundary_balance: tcc_top_boundary_balance.rst
-
+.. _signoff_third: signoff_third.rst
