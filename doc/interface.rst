@@ -294,7 +294,11 @@ must accept each order listed.
        are exported as flushed, or earlier as evicted or counter. Updates that
        were still in the steering pipeline or the input queue at that moment,
        and updates accepted during the flush, can be in its records or stay in
-       the buffer or the store, and both are allowed. A flush started after the
+       the buffer or the store, and both are allowed. Each bank takes one
+       drain-buffer operation in a flush, so an update that reaches its buffer
+       after that leaves the buffer during the flush only when its entry drains
+       for another cause (half range, the residence limit, or a miss that finds
+       no free entry). A flush started after the
        update link has been idle for 64 ``core_clk`` cycles with ``exp_tready``
        high exports every held count. All its records have left once
        STATUS.FLUSH_BUSY reads 0 and ``exp_tvalid`` has then stayed low for 64

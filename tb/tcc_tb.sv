@@ -1565,6 +1565,56 @@ module tcc_tb;
     drain_and_check("flush under drains");
   endtask
 
+  // bank 0's export path is full, so its age operations hold all its walk credits and the flush's
+  // drain-buffer operation waits for bank 0 alone; the other banks take theirs at once, and a flow
+  // that reaches their buffers after that has no cause to drain, so the flush must leave it there
+  localparam int BLOCKED_SETS = 160;
+  localparam int BLOCKED_LATE_SET = 37;
+  localparam int BLOCKED_AGE_THRESHOLD_NS = 100;
+
+  task automatic flush_behind_blocked_bank();
+    logic [63:0] late[BANKS];
+    logic [31:0] status;
+    longint start;
+
+    ready_mode = READY_HIGH;
+    configure(32'h0, 32'd1, AGE_THRESHOLD_DEFAULT, 32'd0);
+    for (int set = 0; set < BLOCKED_SETS; set++)
+      for (int way = 0; way < WAYS; way++) send_random(make_signature(0, set, random_tag(90 + way)));
+    idle_link();
+    wait_cycles(200);
+
+    // bank 0 ages its records into a stopped stream until it has no export room left
+    ready_mode = READY_LOW;
+    configure(32'h1, 32'd1, 32'(BLOCKED_AGE_THRESHOLD_NS), 32'hFFFF_FFFF);
+    model.rebase_aging();
+    wait_cycles(1500);
+
+    apb_write(ADDR_FLUSH, 32'h1);
+    read_status(status);
+    if (!status[STATUS_FLUSH_BUSY]) fail($sformatf("STATUS %08h: flush behind a blocked bank not busy", status));
+    for (int bank = 1; bank < BANKS; bank++) begin
+      late[bank] = make_signature(bank, BLOCKED_LATE_SET, random_tag(92));
+      send_random(late[bank]);
+    end
+    idle_link();
+    wait_cycles(400);
+
+    ready_mode = READY_HIGH;
+    start = cycle;
+    status = 32'h2;
+    while (status[STATUS_FLUSH_BUSY] && cycle - start < 20000) read_status(status);
+    if (status[STATUS_FLUSH_BUSY]) fail("flush behind a blocked bank still busy 20000 cycles after the stream restarted");
+    wait_export_quiet(200, 10000);
+    for (int bank = 1; bank < BANKS; bank++) begin
+      if (model.records_of(late[bank], -1) != 0)
+        fail($sformatf("bank %0d: flow sent after the bank took its drain-buffer operation left in %0d records of that flush",
+                       bank, model.records_of(late[bank], -1)));
+    end
+    configure(32'h0, WALK_INTERVAL_DEFAULT, AGE_THRESHOLD_DEFAULT, RESIDENCE_DEFAULT);
+    drain_and_check("flush behind a blocked bank");
+  endtask
+
   task automatic test_flush_race();
     int records;
     int coarse;
@@ -1585,6 +1635,7 @@ module tcc_tb;
     if (records == 1) fail("Y's drain never came after the flush of set 5");
     for (int offset = coarse - 7; offset < coarse; offset++) flush_race_round(round++, offset, records);
     flush_under_drains();
+    flush_behind_blocked_bank();
   endtask
 
   task automatic test_latency();
