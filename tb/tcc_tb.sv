@@ -623,8 +623,10 @@ module tcc_tb;
       "reset_both": test_reset_both();
       "reset_sweep": test_reset_sweep();
       "pipeline": begin
+        logic [63:0] highest[BANKS];
         test_pipeline();
-        test_buffer_full();
+        test_buffer_full(highest);
+        test_stale_keys(highest);
       end
       "backpressure": test_backpressure();
       "aging": begin
@@ -1016,7 +1018,8 @@ module tcc_tb;
   localparam int HOT_RUN = 128;
   localparam int HOT_FIRST_SET = 160;
 
-  task automatic test_buffer_full();
+  // returns the flow that each bank's highest entry holds at the end
+  task automatic test_buffer_full(output logic [63:0] highest[BANKS]);
     logic [63:0] flows[BANKS][HOT_FLOWS];
     int pushed[BANKS];
     int depth;
@@ -1055,6 +1058,11 @@ module tcc_tb;
     for (int bank = 1; bank < BANKS; bank++)
       if (pushed[bank] != pushed[0]) fail($sformatf("bank %0d held %0d flows, bank 0 %0d", bank, HOT_FLOWS - pushed[bank], depth));
 
+    // the flows took the entries in turn, each push-out reusing the least recently hit one
+    for (int bank = 0; bank < BANKS; bank++)
+      for (int k = 0; k < HOT_FLOWS; k++)
+        if (k % depth == depth - 1) highest[bank] = flows[bank][k];
+
     // every held flow hot in turn
     stalls_before = send_stalls;
     records_before = model.exported_records;
@@ -1078,6 +1086,46 @@ module tcc_tb;
     if (model.exported_records != records_before)
       fail($sformatf("%0d records while held flows ran hot", model.exported_records - records_before));
     drain_and_check("full buffer test end");
+  endtask
+
+  // a core reset leaves every buffer entry invalid, so the first new flow of a bank takes entry 0
+  // even where a higher entry still holds its key from before the reset; two flows of one empty
+  // set drain at the flush in entry order, into way 0 and then way 1, and way 0's record leaves first
+  task automatic test_stale_keys(input logic [63:0] held[BANKS]);
+    logic [63:0] second[BANKS];
+    logic [63:0] signature;
+    int first_at;
+    int second_at;
+    longint taken;
+
+    ready_mode = READY_HIGH;
+    configure(32'h0, WALK_INTERVAL_DEFAULT, AGE_THRESHOLD_DEFAULT, 32'hFFFF_FFFF);
+    core_reset_pulse(core_reset_cycles());
+    wait_ready(4000);
+    foreach (held[bank]) send_random(held[bank]);
+    foreach (held[bank]) begin
+      second[bank] = make_signature(bank, held[bank][9:2], random_tag(54));
+      send_random(second[bank]);
+    end
+    idle_link();
+    wait_cycles(100);
+
+    model.clear_log();
+    flush(20000, taken);
+    wait_export_quiet(100, 5000);
+    foreach (held[bank]) begin
+      first_at = -1;
+      second_at = -1;
+      foreach (model.record_log[i]) begin
+        signature = model.record_log[i][63:0];
+        if (signature == held[bank]) first_at = i;
+        if (signature == second[bank]) second_at = i;
+      end
+      if (first_at < 0 || second_at < 0 || second_at < first_at)
+        fail($sformatf("bank %0d: first flow after the core reset flushed as record %0d, second flow as record %0d",
+                       bank, first_at, second_at));
+    end
+    drain_and_check("stale keys after a core reset");
   endtask
 
   task automatic test_backpressure();
