@@ -1057,6 +1057,70 @@ The models also fixed these points:
 - Export room is taken from the registered queue count and the reservations,
   so room given back at write-back is seen one cycle later.
 
+Cases from the mutant check
+---------------------------
+
+The mutant check of sign-off changes one bit of the RTL at a time and runs every
+testbench run against the changed design. The changes below passed every run of
+an earlier testbench. Each is listed with what it does at the ports, and with the
+run whose check now fails on it or the reason why no input can show it. The runs
+are named by their ``test`` plusarg.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 44 26
+
+   * - change
+     - effect at the ports
+     - testbench run
+   * - The walker keeps offering the current step of a drain-buffer or flush
+       pass to ``u_bank2`` after that bank has taken it.
+     - While another bank waits for a walk credit, ``u_bank2`` takes the same
+       operation again. A second drain-buffer operation drains counts that
+       reached the bank's buffer after the first one, and the flush then exports
+       them.
+     - ``flush_race``, directed: bank 0's export path is full when the flush
+       starts, so its age operations hold all its walk credits. A flow sent to
+       each other bank after STATUS.FLUSH_BUSY reads 1 must stay out of the
+       records of that flush.
+   * - In ``u_bank0`` a clear operation no longer issues ahead of a drain that
+       waits for export room.
+     - None. Clear operations are sent only in the store clear after a core
+       reset, while the buffers are empty and ``upd_ready`` is low, so no drain
+       ever waits beside one.
+     - none, no input shows it
+   * - A bank takes the operation code left in the walk queue's next slot as a
+       drain-buffer request while the queue is empty.
+     - None. After a drain-buffer operation the walker sends the flush
+       operations of sets 0 to 3 with all four walk credits, and they refill
+       its slot before the queue can run empty. Such a slot is therefore seen
+       only in the first cycles after a core reset, when the buffer is empty.
+       The first clear operation then arrives 4 cycles after the bank leaves
+       reset, in a cycle in which the flush that the slot started is not
+       completing, so no operation is taken out of the queue.
+     - none, no input shows it
+   * - The drain-buffer operation completes while the last drain that it caused
+       still waits in the drain register.
+     - The walk credit returns before that drain has left the drain register
+       (two cycles early when the drain issues at once), and the flush
+       operations can start that much earlier. The drain still enters the
+       pipeline ahead of every flush operation of its bank, because drains go
+       before walk operations and the starvation count is 0 when the first
+       flush operation arrives. No stated behaviour changes.
+     - none, timing within the stated bounds
+   * - The input queue loads its head register in every cycle in which the head
+       is free, also with nothing to load.
+     - None. The buffer reads the head register only while its valid bit is
+       set.
+     - none, no input shows it
+   * - The valid bit of buffer entry 9 rises after a core reset, and the entry
+       keeps the key that it held before the reset.
+     - The first update of that flow after the reset hits entry 9 instead of
+       taking entry 0, so at a flush it drains after flows that arrived later.
+     - ``pipeline``, directed: after a core reset the flow that held each
+       bank's highest entry and then a new flow of the same set are sent. At
+       the flush the first must leave first, from way 0.
+
 RTL freeze
 ----------
 
