@@ -67,7 +67,7 @@ tool-versions:
 # bank through global placement with its checks and proof, and the early
 # sign-off of each level
 CI_SIGNOFF_GROUPS ?= lock,design,bench,coverage,mutants
-CI_LEVELS := $(basename $(filter-out %.limits.toml %.bumps.toml,$(notdir $(wildcard signoff/*.toml))))
+CI_LEVELS := $(basename $(filter-out %.limits.toml %.bumps.toml %.common.toml,$(notdir $(wildcard signoff/*.toml))))
 .PHONY: ci ci-signoff
 ci-signoff:
 	@for level in $(CI_LEVELS); do \
