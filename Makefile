@@ -9,7 +9,11 @@ SHELL := /bin/bash
 all: bank $(if $(wildcard flow/top/top.mk),top-final)
 
 THREADS ?= 8
-BUILD ?= build
+# The second revision lays out the first revision's netlists in a build folder
+# of its own (REVISION=2).
+REVISION ?= 1
+FIRST_BUILD ?= build
+BUILD ?= $(if $(filter 2,$(REVISION)),$(FIRST_BUILD)/rev2,$(FIRST_BUILD))
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PYTHON ?= python3

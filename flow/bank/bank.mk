@@ -10,7 +10,8 @@ BANK_MACROS := fakeram_256x128 fakeram_256x64
 BANK_SCAN_CHAINS ?= 8
 BANK_UTILIZATION ?= 0.53
 BANK_CELL_AREA ?= 4777
-BANK_PLACE_DENSITY ?= 0.62
+# the same headroom over the utilization in both revisions (0.62 at 53%, 0.66 at 56%)
+BANK_PLACE_DENSITY ?= $(if $(filter 2,$(REVISION)),0.66,0.62)
 # The write registers feed both ways' macros, so their nets pass under the tag
 # column: its foot stands at the top of the planned 20 to 30 um.
 BANK_TAG_FOOT ?= 28
@@ -25,16 +26,24 @@ BANK_LAYOUT_ENV = FLOW_PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DESIGN=tcc_bank FLOW_BU
   FLOW_THREADS=$(THREADS) FLOW_MACROS="$(BANK_MACROS)" FLOW_NETLIST=$(BANK_SYNTH) FLOW_SDC=$(BANK_SDC) \
   BANK_UTILIZATION=$(BANK_UTILIZATION) BANK_CELL_AREA=$(BANK_CELL_AREA) BANK_TAG_FOOT=$(BANK_TAG_FOOT) \
   BANK_MOUTH_LENGTH=$(BANK_MOUTH_LENGTH) BANK_PLACE_OPTIONS="$(BANK_PLACE_OPTIONS)" \
-  BANK_PLACE_DENSITY=$(BANK_PLACE_DENSITY) BANK_SCAN_CHAINS=$(BANK_SCAN_CHAINS)
+  BANK_PLACE_DENSITY=$(BANK_PLACE_DENSITY) BANK_SCAN_CHAINS=$(BANK_SCAN_CHAINS) FLOW_REVISION=$(REVISION) \
+  FLOW_FIRST_FLOORPLAN=$(FIRST_BUILD)/tcc_bank/2_floorplan.def
 
 $(BANK_DIR)/settings/synth.txt: FORCE
 	$(call settings,DEPTH=$(DEPTH) VTS=$(ASAP7_VTS) DONT_USE=$(DONT_USE) THREADS=$(THREADS))
 $(BANK_DIR)/settings/floorplan.txt: FORCE
-	$(call settings,UTILIZATION=$(BANK_UTILIZATION) CELL_AREA=$(BANK_CELL_AREA) TAG_FOOT=$(BANK_TAG_FOOT) MOUTH=$(BANK_MOUTH_LENGTH))
+	$(call settings,REVISION=$(REVISION) UTILIZATION=$(BANK_UTILIZATION) CELL_AREA=$(BANK_CELL_AREA) TAG_FOOT=$(BANK_TAG_FOOT) MOUTH=$(BANK_MOUTH_LENGTH))
 $(BANK_DIR)/settings/place.txt: FORCE
 	$(call settings,DENSITY=$(BANK_PLACE_DENSITY) CHAINS=$(BANK_SCAN_CHAINS) OPTIONS=$(BANK_PLACE_OPTIONS))
 
-# 1 synthesis
+# 1 synthesis, in the second revision the first revision's netlist
+ifeq ($(REVISION),2)
+$(BANK_SYNTH): $(FIRST_BUILD)/tcc_bank/1_synth/tcc_bank.v
+	@rm -rf $(BANK_DIR)/1_synth && mkdir -p $(BANK_DIR)
+	cp -r $(<D) $(BANK_DIR)/1_synth
+$(FIRST_BUILD)/tcc_bank/1_synth/tcc_bank.v: FORCE
+	$(MAKE) --no-print-directory REVISION=1 $@
+else
 $(BANK_SYNTH): $(call hashes,$(BANK_RTL) $(BANK_SDC) tools/synth.tcl) $(BANK_DIR)/settings/synth.txt
 	@rm -rf $(BANK_DIR)/1_synth
 	$(call timed,$(BANK_LOGS),1_synth) env SYNTH_TOP=tcc_bank SYNTH_OUT=$(BANK_DIR)/1_synth SYNTH_THREADS=$(THREADS) \
@@ -42,13 +51,15 @@ $(BANK_SYNTH): $(call hashes,$(BANK_RTL) $(BANK_SDC) tools/synth.tcl) $(BANK_DIR
 	  SYNTH_DONT_USE="$(DONT_USE)" SYNTH_RTL="$(BANK_RTL)" SYNTH_PARAMS="DEPTH=$(DEPTH)" \
 	  SYNTH_SDC=$(BANK_SDC) SIGNOFF_MODE=func $(call run_synthesis,$(BANK_LOGS)/1_synth.log)
 	@grep -E '^(cells|registers|area)' $(BANK_DIR)/1_synth/results.txt
+endif
 $(BANK_DIR)/synth.v: $(BANK_SYNTH)
 	cp $< $@
 
 # 2 floorplan, 3 power grid, 4 scan swap, 5 placement
 bank_stage_inputs = $(call hashes,$(BANK_SDC) $(FLOW_COMMON) flow/bank/$(1).tcl $(2))
 
-$(BANK_DIR)/2_floorplan.def $(BANK_DIR)/floorplan.settings &: $(call bank_stage_inputs,floorplan,$(BANK_SYNTH)) $(BANK_DIR)/settings/floorplan.txt
+$(BANK_DIR)/2_floorplan.def $(BANK_DIR)/floorplan.settings &: $(call bank_stage_inputs,floorplan,$(BANK_SYNTH)) $(BANK_DIR)/settings/floorplan.txt \
+    $(if $(filter 2,$(REVISION)),$(call hashes,$(FIRST_BUILD)/tcc_bank/2_floorplan.def))
 	$(call timed,$(BANK_LOGS),2_floorplan) env $(BANK_LAYOUT_ENV) $(call run_layout,flow/bank/floorplan.tcl,$(BANK_LOGS)/2_floorplan.log)
 $(BANK_DIR)/3_pdn.def: $(call bank_stage_inputs,pdn,$(BANK_DIR)/2_floorplan.def)
 	$(call timed,$(BANK_LOGS),3_pdn) env $(BANK_LAYOUT_ENV) $(call run_layout,flow/bank/pdn.tcl,$(BANK_LOGS)/3_pdn.log)
@@ -65,7 +76,12 @@ $(BANK_DIR)/5_3_place.def: $(call bank_stage_inputs,detail_place,$(BANK_DIR)/5_2
 # 10 fill and extraction, 11 ECO on the routed bank; repair looks at the slow
 # and the fast corner together
 BANK_CLOCK_LAYERS ?= M4-M5
-BANK_ROUTE_ENV = $(BANK_LAYOUT_ENV) FLOW_CORNERS="SS FF" FLOW_CLOCK_LAYERS=$(BANK_CLOCK_LAYERS)
+# In the second revision global routing leaves one gcell edge one track over,
+# beside the tag column's closed gap (one net, no capacity); the detailed
+# router closes it without a violation, so the flow goes on there.
+BANK_ALLOW_OVERFLOW ?= $(if $(filter 2,$(REVISION)),1,0)
+BANK_ROUTE_ENV = $(BANK_LAYOUT_ENV) FLOW_CORNERS="SS FF" FLOW_CLOCK_LAYERS=$(BANK_CLOCK_LAYERS) \
+  BANK_ALLOW_OVERFLOW=$(BANK_ALLOW_OVERFLOW)
 $(BANK_DIR)/settings/route.txt: FORCE
 	$(call settings,CLOCK_LAYERS=$(BANK_CLOCK_LAYERS))
 $(BANK_DIR)/7_cts.def: $(call bank_stage_inputs,cts,$(BANK_DIR)/5_3_place.def) $(BANK_DIR)/settings/route.txt

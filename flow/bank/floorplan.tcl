@@ -87,15 +87,24 @@ set core_width [expr {$east_sites * $site_width}]
 set core_height [expr {max($least_height, round($core_area / $core_width / $row_height) * $row_height)}]
 set east_x [expr {$margin + $core_width - $record_width}]
 set strip [strip_depth $core_width $core_height]
+set strip_edge [expr {$margin + $core_height - $strip}]
+
+# The second revision gives up the north strip: the core ends at the strip's
+# edge, and everything below it is laid out as in the first revision.
+set revision [flow_env FLOW_REVISION 1]
+set target_utilization $utilization
+if {$revision == 2} {
+  set core_height [expr {$core_height - $strip}]
+  set target_utilization 0.56
+}
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]] \
   -site asap7sc7p5t
 source $flow_platform/openRoad/make_tracks.tcl
-set strip_edge [expr {$margin + $core_height - $strip}]
-puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um, north strip %.3f um (second revision edge at y %.3f)" \
-  $core_width $core_height $die_width $die_height $strip $strip_edge]
+puts [format "floorplan: revision %d, core %.3f x %.3f um, die %.3f x %.3f um, north strip %.3f um (second revision edge at y %.3f)" \
+  $revision $core_width $core_height $die_width $die_height $strip $strip_edge]
 
 # The SRAM pins are 24 nm wide on M4 at the macro's edge. The router reaches
 # a pin well only where an M3 and an M5 track both cross it near its middle,
@@ -222,15 +231,52 @@ foreach port [get_ports *] {
 }
 set channel_west [expr {$west_x + $record_width + $halo_x}]
 set channel_east [expr {$east_x - $halo_x}]
-set_io_pin_constraint -pin_names [lmap port $north { get_name $port }] -region top:*
-set_io_pin_constraint -pin_names $south_ports -region [format "bottom:%.3f-%.3f" $channel_west $channel_east]
-place_pins -hor_layers M4 -ver_layers {M3 M5} -corner_avoidance 1.0
+if {$revision == 1} {
+  set_io_pin_constraint -pin_names [lmap port $north { get_name $port }] -region top:*
+  set_io_pin_constraint -pin_names $south_ports -region [format "bottom:%.3f-%.3f" $channel_west $channel_east]
+  place_pins -hor_layers M4 -ver_layers {M3 M5} -corner_avoidance 1.0
+} else {
+  # The second revision takes every pin from the first revision's floorplan:
+  # south pins where they were, north pins moved down with the edge.
+  set stream [open [flow_env FLOW_FIRST_FLOORPLAN]]
+  set text [read $stream]
+  close $stream
+  regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> pins
+  set first_die_top [expr {round(($die_height + $strip) * $dbu)}]
+  set copied 0
+  foreach {entry name body} [regexp -all -inline {\n\s*- (\S+) \+ NET ([^;]*);} $pins] {
+    if {![regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $body -> layer x0 y0 x1 y1] ||
+        ![regexp {\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)} $body -> x y orient]} {
+      error "floorplan: pin $name of the first revision has no shape or place"
+    }
+    switch $orient {
+      N { set box [list [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]] }
+      S { set box [list [expr {$x - $x1}] [expr {$y - $y1}] [expr {$x - $x0}] [expr {$y - $y0}]] }
+      default { error "floorplan: pin $name of the first revision has orientation $orient" }
+    }
+    if {[lindex $box 3] >= $first_die_top} {
+      set shift [expr {round($strip * $dbu)}]
+      lset box 1 [expr {[lindex $box 1] - $shift}]
+      lset box 3 [expr {[lindex $box 3] - $shift}]
+    }
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} { error "floorplan: the netlist has no port $name" }
+    set pin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $pin [[ord::get_db_tech] findLayer $layer] {*}$box
+    $pin setPlacementStatus FIRM
+    incr copied
+  }
+  if {$copied != [llength [$block getBTerms]]} {
+    error "floorplan: $copied pins taken from the first revision for [llength [$block getBTerms]] ports"
+  }
+  puts "floorplan: $copied pins taken from the first revision"
+}
 
 set_routing_layers -signal $flow_min_layer-$flow_max_layer
 
 # settings for the checks of the floorplan
 set settings [open $flow_build/floorplan.settings w]
-foreach {key value} [list utilization $utilization channel_max $channel_max halo_x $halo_x halo_y $halo_y \
+foreach {key value} [list revision $revision utilization $target_utilization channel_max $channel_max halo_x $halo_x halo_y $halo_y \
     strip_edge $strip_edge max_layer $flow_max_layer macro_area $macro_area] {
   puts $settings "$key $value"
 }

@@ -57,7 +57,15 @@ $(TOP_DIR)/settings/layout.txt: FORCE
 $(TOP_DIR)/settings/place.txt: FORCE
 	$(call settings,DENSITY=$(TOP_PLACE_DENSITY))
 
-# 1 synthesis, the banks as black boxes
+# 1 synthesis, the banks as black boxes; in the second revision the first
+# revision's netlist
+ifeq ($(REVISION),2)
+$(TOP_SYNTH): $(FIRST_BUILD)/tcc_top/1_synth/tcc_top.v
+	@rm -rf $(TOP_DIR)/1_synth && mkdir -p $(TOP_DIR)
+	cp -r $(<D) $(TOP_DIR)/1_synth
+$(FIRST_BUILD)/tcc_top/1_synth/tcc_top.v: FORCE
+	$(MAKE) --no-print-directory REVISION=1 $@
+else
 $(TOP_SYNTH): $(call hashes,$(TOP_RTL) rtl/tcc_bank.sv $(TOP_SDC) tools/synth.tcl) $(top_bank_view) $(TOP_DIR)/settings/synth.txt
 	@rm -rf $(TOP_DIR)/1_synth
 	$(call timed,$(TOP_LOGS),1_synth) env SYNTH_TOP=tcc_top SYNTH_OUT=$(TOP_DIR)/1_synth SYNTH_THREADS=$(TOP_THREADS) \
@@ -65,6 +73,7 @@ $(TOP_SYNTH): $(call hashes,$(TOP_RTL) rtl/tcc_bank.sv $(TOP_SDC) tools/synth.tc
 	  SYNTH_DONT_USE="$(DONT_USE)" SYNTH_RTL="$(TOP_RTL) rtl/tcc_bank.sv" SYNTH_BLACKBOX=tcc_bank \
 	  SYNTH_SDC=$(TOP_SDC) SIGNOFF_MODE=func $(call run_synthesis,$(TOP_LOGS)/1_synth.log)
 	@grep -E '^(cells|registers|area)' $(TOP_DIR)/1_synth/results.txt
+endif
 $(TOP_DIR)/synth.v: $(TOP_SYNTH)
 	cp $< $@
 
@@ -162,6 +171,7 @@ top-check-floorplan: $(TOP_DIR)/check_floorplan_5_3_place.passed
 top-check-final: $(TOP_DIR)/check_floorplan_final.passed
 
 # the power bumps over the top's M9 straps, as sign-off's feed points (a committed file)
+TOP_BUMPS := signoff/$(if $(filter 2,$(REVISION)),rev2/)tcc_top.bumps.toml
 top-bumps: $(TOP_DIR)/final.def
-	$(PYTHON) scripts/bumps.py --def $< --out signoff/tcc_top.bumps.toml
+	$(PYTHON) scripts/bumps.py --def $< --out $(TOP_BUMPS)
 .PHONY: top-bumps
