@@ -6,6 +6,8 @@ SO_THREADS ?= 4
 SIGNOFF ?= signoff
 SO_BANK_RUN ?= $(BUILD)/so/tcc_bank-signoff
 SO_TOP_RUN ?= $(BUILD)/so/tcc_top-signoff
+# the second revision's sign-off configurations stand in signoff/rev2/
+SO_CONFIGS := $(if $(filter 2,$(REVISION)),rev2/)
 SO_BANKS := u_bank0 u_bank1 u_bank2 u_bank3
 SO_CORNERS := SS FF
 SO_MODES := func shift
@@ -159,9 +161,15 @@ signoff-slvt: $(SO_BANK_DEF) $(SO_TOP_DEF)
 signoff-ir-levels:
 	$(PYTHON) $(SO_SCRIPTS)/ir_levels.py --bank $(SO_BANK_RUN)/report.json --top $(SO_TOP_RUN)/report.json --limit 3.0
 
+# pins of both levels kept between the revisions, in the second revision
+so_pins = $(PYTHON) scripts/compare_pins.py $(1) $(2)
+signoff-pins: $(SO_BANK_DEF) $(SO_TOP_DEF)
+	$(call so_pins,$(FIRST_BUILD)/tcc_bank/final.def,$(SO_BANK_DEF))
+	$(call so_pins,$(FIRST_BUILD)/tcc_top/final.def,$(SO_TOP_DEF))
+
 # every script, each run even when another fails
 SO_CHECKS := signoff-flat-timing signoff-clock-levels signoff-clock-slew signoff-scan signoff-xprop \
-  signoff-utilization signoff-channels signoff-slvt signoff-ir-levels
+  signoff-utilization signoff-channels signoff-slvt signoff-ir-levels $(if $(filter 2,$(REVISION)),signoff-pins)
 signoff-scripts:
 	@failed=""; for check in $(SO_CHECKS); do \
 	  echo "== $$check"; $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
@@ -232,8 +240,13 @@ signoff-ir-levels-broken:
 	@mkdir -p $(SO_BROKEN)
 	@$(call so_must_fail,$(PYTHON) $(SO_SCRIPTS)/ir_levels.py --bank tests/cases/signoff/ir_bank.json --top tests/cases/signoff/ir_top.json --limit 3.0,$(SO_BROKEN)/ir.log,IR drop of both levels,'MISS')
 
+# a south pin 0.432 um east and a north pin left where the first revision had it
+signoff-pins-broken:
+	@mkdir -p $(SO_BROKEN)
+	@$(call so_must_fail,$(call so_pins,tests/cases/pins/first.def,tests/cases/pins/second_moved.def),$(SO_BROKEN)/pins.log,pin comparison,'not where the first revision')
+
 signoff-scripts-selftest:
-	@failed=""; for check in $(SO_CHECKS); do \
+	@failed=""; for check in $(sort $(SO_CHECKS) signoff-pins); do \
 	  echo "== $$check-broken"; $(MAKE) --no-print-directory $$check-broken || failed="$$failed $$check-broken"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff-scripts-selftest: FAIL$$failed"; exit 1; fi; echo "signoff-scripts-selftest: every script failed on its bad input"
@@ -253,7 +266,7 @@ signoff:
 	$(MAKE) $(SO_TOP_FINAL)
 	for run in tcc_bank:$(SO_BANK_RUN) tcc_top:$(SO_TOP_RUN); do \
 	  level=$${run%%:*}; out=$${run#*:}; \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(SO_THREADS) --out $$out; \
+	  $(SIGNOFF) run signoff/$(SO_CONFIGS)$$level.toml -j $(SO_THREADS) --out $$out; \
 	  grep -q '"verdict": "PASS"' $$out/report.json || echo $$level >> $(SO_FAILED); \
 	done
 	$(MAKE) --no-print-directory signoff-scripts || echo scripts >> $(SO_FAILED)
