@@ -873,6 +873,22 @@ in the same order, and the west, east and south pins do not move. Clocks,
 constraints and targets are those of the first revision. A script compares the
 kept pins of the two revisions.
 
+``make REVISION=2`` lays out the first revision's synthesized netlists of both
+levels in a build folder of their own. The bank's floorplan is computed as in
+the first revision, and its core then ends at the strip's edge, so that the
+macros, halos, blockages and taps below it stand exactly as before. Every bank
+pin is taken from the first revision's floorplan, the north ones lowered by d,
+because the pin placer gives other places in a shorter die. Global placement
+keeps the same headroom over the utilization as in the first revision (a target
+density of 0.66 at 56%, against 0.62 at 53%). The top's outline follows from
+the bank's abstract, and its pins are placed by the same rules, so the top
+needs no setting of its own. The measured strip is 25 rows (6.750 um), and the
+outlines are 75.870 x 213.030 um for the bank and 428.544 x 234.090 um for the
+top. ``scripts/compare_pins.py`` holds the final DEF of each level to the first
+revision's: signal pins on the west, east and south edges must be equal in
+layer, shape and place, and north ones equal but for the lower edge. Supply
+pins, the bank's M5 straps, are shorter with the die and are only counted.
+
 Measured sizes
 ~~~~~~~~~~~~~~
 
@@ -897,7 +913,7 @@ bank outline                           74 x 176 um             75.870 x 219.780 
 bank utilization (own figure)          53%                     53.0%
 bank utilization (sign-off figure)     78%                     75.9%
 second revision strip depth d          17 rows, 4.59 um        25 rows, 6.750 um
-second revision bank utilization       56%                     not built
+second revision bank utilization       56%                     55.8% (own figure)
 top cells (own logic)                  15,000                  17,697 after synthesis
 top outline                            394 x 192 um            428.544 x 240.840 um
 bank clock insertion delay                                     297 ps at SS (register mean)
