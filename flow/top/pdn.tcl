@@ -17,8 +17,23 @@ add_pdn_stripe -grid top -layer M5 -width 0.312 -spacing 2.388 -pitch 5.4 -offse
 
 # M8 and M9 at their widest (2 um) and as close as wide-metal spacing allows, since M9 is thin and the
 # banks draw most of the current through it
-add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.24 -pitch 6.48 -offset 1.0
-add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.24 -pitch 6.48 -offset 1.0
+# The drop analysis draws each bank's current from the middle of its pins, so the M8 and M9 pattern
+# keeps its place against that middle in both revisions: an offset of 1.0 um where the first
+# revision's banks have their middle (122.850 um), moved with it in the second.
+set mesh_pitch 6.48
+set bank_middle 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "tcc_bank"} {
+        set box [$inst getBBox]
+        set bank_middle [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+        break
+    }
+}
+if {$bank_middle == 0.0} { error "pdn: no tcc_bank instance" }
+set mesh_offset [format %.3f [expr {fmod(1.0 + $bank_middle - 122.850 + 10 * $mesh_pitch, $mesh_pitch)}]]
+puts "pdn: banks' middle at y $bank_middle um, M8 and M9 offset $mesh_offset um"
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.24 -pitch $mesh_pitch -offset $mesh_offset
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.24 -pitch $mesh_pitch -offset $mesh_offset
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
