@@ -13,6 +13,20 @@ tcc_bank,setup_slack_ns,0.045303
 tcc_bank,synth_cells,23632
 tcc_bank,timed_endpoints,33220
 tcc_bank,wire_length_um,299859
+tcc_bank-rev2,bench_export_cycles_per_record,1.9995
+tcc_bank-rev2,bench_update_mups,1060.4
+tcc_bank-rev2,cell_area_um2,5113.89
+tcc_bank-rev2,core_area_um2,15543.2
+tcc_bank-rev2,die_area_um2,16162.6
+tcc_bank-rev2,excepted_endpoints,0
+tcc_bank-rev2,exceptions,4
+tcc_bank-rev2,hold_slack_ns,0.002389
+tcc_bank-rev2,period_ns,0.943
+tcc_bank-rev2,power_mw,37.0369
+tcc_bank-rev2,setup_slack_ns,0.042923
+tcc_bank-rev2,synth_cells,23632
+tcc_bank-rev2,timed_endpoints,33220
+tcc_bank-rev2,wire_length_um,297070
 tcc_top,bench_export_cycles_per_record,1.9995
 tcc_top,bench_update_mups,1060.4
 tcc_top,cell_area_um2,6245.15
@@ -28,3 +42,18 @@ tcc_top,setup_slack_ns,0.020804
 tcc_top,synth_cells,17697
 tcc_top,timed_endpoints,30664
 tcc_top,wire_length_um,645312
+tcc_top-rev2,bench_export_cycles_per_record,1.9995
+tcc_top-rev2,bench_update_mups,1060.4
+tcc_top-rev2,cell_area_um2,6095.75
+tcc_top-rev2,core_area_um2,98891.2
+tcc_top-rev2,die_area_um2,100318
+tcc_top-rev2,excepted_endpoints,612
+tcc_top-rev2,exceptions,10
+tcc_top-rev2,hold_slack_ns,0.009206
+tcc_top-rev2,max_delays_ns,0.943
+tcc_top-rev2,period_ns,0.943
+tcc_top-rev2,power_mw,170.045
+tcc_top-rev2,setup_slack_ns,0.018594
+tcc_top-rev2,synth_cells,17697
+tcc_top-rev2,timed_endpoints,30664
+tcc_top-rev2,wire_length_um,630763

@@ -92,3 +92,47 @@ the other slots behind their delayed clock gates. With the top's boundary regist
 delayed as well, a solution needed 233 of them delayed by 0.5 to 21 ps, many within windows of
 3 to 5 ps, which single delay buffers cannot set. This analysis was a one-off script on the flat sessions and is
 not part of the flow.
+
+Release run from a clean checkout
+---------------------------------
+
+``make signoff`` was run in a fresh clone of commit fb5c560 with an empty build folder
+(``SO_THREADS=6``). That commit adds to the layouts above the testbench checks that kill two
+mutants, the second revision's flow and the split of each level's sign-off configuration into a
+common file. The first revision's floorplans, layouts and views were rebuilt equal to those above
+(the bank's GDS differs only in the dates of its records), and both levels were signed off:
+
+::
+
+   SIGNOFF PASS tcc_bank: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS tcc_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+lock reads N/A in the clone, which stands where no locked copy of the limits is found; the pass
+above, in the working checkout, passed it. Every figure equals the pass above and both record
+checks passed. The project's scripts then gave the figures above, and ``make signoff`` ended on
+the flat timing script alone (see the scripts' lines below).
+
+Surviving mutants
+-----------------
+
+Two of the six survivors of signoff_second now fail a testbench check, and the release run reads:
+
+::
+
+   tcc_bank survivor 5 (all): rtl/tcc_bank.sv:117: walk_head_valid stuck at 1 in 'walk_head_valid && (walk_head_op == WALK_DRAIN)', in the logic of u_preagg.flush_request
+   tcc_bank survivor 94 (control): rtl/tcc_preagg.sv:317: u_preagg.u_drain_gate.enable inverted as the condition of 'flush_in_register <= ...'
+   tcc_bank survivor 97 (control): rtl/tcc_bank_inq.sv:35: 'push || !ring_empty' stuck at 1 in 'head_free && (push || !ring_empty)', in the logic of u_inq.head_load
+   tcc_top  survivor 18 (all): rtl/tcc_rmw.sv:122: bit 2 of a constant inverted in 'walk_need == '0', in the logic of u_bank0.u_rmw.issue_walk
+
+The walker's pass bit (top, 9) is caught by a new phase of ``flush_race``, in which a flush waits
+behind a bank that holds no walk credit and a flow sent to each other bank after that bank took
+its drain-buffer operation must stay out of the flush's records. Buffer entry 9's valid bit (bank,
+100) is caught by a new phase of ``pipeline``, which resets the core after the full-buffer phase
+and checks the flush order of two flows of one empty set. Each check was seen to fail on the
+mutant applied by hand to a copy of the RTL, in all four banks and in ``u_bank3`` alone. Of the four
+left, three were shown to change nothing at the ports (the clear operation's room test, a
+drain-buffer request read from an empty walk queue, and the input queue's head load), and one
+(94) completes the drain-buffer operation while its last drain still waits in the drain register,
+which moves a flush's records two cycles earlier, a timing that the specification does not fix.
+The reasoning for each stands in the specification (Cases from the mutant check). Mutants
+caught: bank 29 of 30 and 18 of 20, top 29 of 30 and 20 of 20.
