@@ -57,6 +57,16 @@ endef
 # $(call timed,LOGDIR,STAGE): wall time and peak memory of a stage
 timed = mkdir -p $(1) && $(TIMER) -f "$(2): %e s, %M KB" -o $(1)/$(2).time
 
+# $(call first_revision_netlist,LEVEL): in the second revision, a level's
+# netlist is the first revision's, which make brings up to date there first
+define first_revision_netlist
+$(BUILD)/$(1)/1_synth/$(1).v: $(FIRST_BUILD)/$(1)/1_synth/$(1).v
+	@rm -rf $(BUILD)/$(1)/1_synth && mkdir -p $(BUILD)/$(1)
+	cp -r $$(<D) $(BUILD)/$(1)/1_synth
+$(FIRST_BUILD)/$(1)/1_synth/$(1).v: FORCE
+	$$(MAKE) --no-print-directory REVISION=1 $$@
+endef
+
 # common layout scripts
 FLOW_COMMON := flow/common/setup.tcl flow/common/checks.tcl flow/common/scan.tcl
 

@@ -38,11 +38,7 @@ $(BANK_DIR)/settings/place.txt: FORCE
 
 # 1 synthesis, in the second revision the first revision's netlist
 ifeq ($(REVISION),2)
-$(BANK_SYNTH): $(FIRST_BUILD)/tcc_bank/1_synth/tcc_bank.v
-	@rm -rf $(BANK_DIR)/1_synth && mkdir -p $(BANK_DIR)
-	cp -r $(<D) $(BANK_DIR)/1_synth
-$(FIRST_BUILD)/tcc_bank/1_synth/tcc_bank.v: FORCE
-	$(MAKE) --no-print-directory REVISION=1 $@
+$(eval $(call first_revision_netlist,tcc_bank))
 else
 $(BANK_SYNTH): $(call hashes,$(BANK_RTL) $(BANK_SDC) tools/synth.tcl) $(BANK_DIR)/settings/synth.txt
 	@rm -rf $(BANK_DIR)/1_synth

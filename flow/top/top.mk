@@ -60,11 +60,7 @@ $(TOP_DIR)/settings/place.txt: FORCE
 # 1 synthesis, the banks as black boxes; in the second revision the first
 # revision's netlist
 ifeq ($(REVISION),2)
-$(TOP_SYNTH): $(FIRST_BUILD)/tcc_top/1_synth/tcc_top.v
-	@rm -rf $(TOP_DIR)/1_synth && mkdir -p $(TOP_DIR)
-	cp -r $(<D) $(TOP_DIR)/1_synth
-$(FIRST_BUILD)/tcc_top/1_synth/tcc_top.v: FORCE
-	$(MAKE) --no-print-directory REVISION=1 $@
+$(eval $(call first_revision_netlist,tcc_top))
 else
 $(TOP_SYNTH): $(call hashes,$(TOP_RTL) rtl/tcc_bank.sv $(TOP_SDC) tools/synth.tcl) $(top_bank_view) $(TOP_DIR)/settings/synth.txt
 	@rm -rf $(TOP_DIR)/1_synth
