@@ -913,7 +913,9 @@ bank outline                           74 x 176 um             75.870 x 219.780 
 bank utilization (own figure)          53%                     53.0%
 bank utilization (sign-off figure)     78%                     75.9%
 second revision strip depth d          17 rows, 4.59 um        25 rows, 6.750 um
-second revision bank utilization       56%                     55.8% (own figure)
+second revision bank utilization       56%                     55.8% (own figure, second_revision)
+second revision outlines               bank and top d lower    75.870 x 213.030 um and
+                                                               428.544 x 234.090 um
 top cells (own logic)                  15,000                  17,697 after synthesis
 top outline                            394 x 192 um            428.544 x 240.840 um
 bank clock insertion delay                                     297 ps at SS (register mean)
