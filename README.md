@@ -15,11 +15,12 @@ registers in [doc/interface.rst](doc/interface.rst), and the review of the plan 
 
 **Status: both levels of the first revision are SIGNOFF PASS** (run signoff_third, layouts of
 commit `07e11e7`, and again in the release run from a clean checkout of commit `fb5c560`). **The
-second revision is SIGNOFF PASS at both levels too** (run second_revision, commit `f40e9fe`), with
-every kept pin in place. The design is not yet signed off as a whole: the project's own flat
-timing across the hierarchy still misses the 30 ps boundary-skew target on 14 of 32 items in the
-first revision and 10 in the second, which stands in [signoff/pending](signoff/pending), so
-`make signoff` ends in FAIL on its scripts. The RTL is frozen.
+second revision is SIGNOFF PASS at both levels too** (run second_revision, the bank at commit
+`fb5c560` and the top at `f40e9fe`), with every kept pin in place. The design is not yet signed
+off as a whole: the project's own flat timing across the hierarchy still misses the 30 ps
+boundary-skew target on 14 of 32 items in the first revision and 10 in the second, which stands
+in [signoff/pending](signoff/pending), so `make signoff` ends in FAIL on its scripts. The RTL is
+frozen.
 
 ## Targets and results
 
@@ -62,8 +63,8 @@ unless noted; paths that touch the SRAMs rest on their typical-only views and ar
 
 The second revision lays out the same netlists with each bank's north strip of 25 rows removed
 (`make REVISION=2`); figures from run second_revision
-([runs/second_revision.rst](runs/second_revision.rst)), signed off on the working build at commit
-`f40e9fe`, not from a clean checkout.
+([runs/second_revision.rst](runs/second_revision.rst)), signed off on the working build (the bank at
+commit `fb5c560`, the top at `f40e9fe`), not from a clean checkout.
 
 | target | specification | measured |
 |---|---|---|
