@@ -884,7 +884,8 @@ density of 0.66 at 56%, against 0.62 at 53%). The top's outline follows from
 the bank's abstract, and its pins are placed by the same rules, so the top
 needs no setting of its own. The measured strip is 25 rows (6.750 um), and the
 outlines are 75.870 x 213.030 um for the bank and 428.544 x 234.090 um for the
-top. ``scripts/compare_pins.py`` holds the final DEF of each level to the first
+top (run second_revision, the bank at commit fb5c560 and the top at f40e9fe).
+``scripts/compare_pins.py`` holds the final DEF of each level to the first
 revision's: signal pins on the west, east and south edges must be equal in
 layer, shape and place, and north ones equal but for the lower edge. Supply
 pins, the bank's M5 straps, are shorter with the die and are only counted.
