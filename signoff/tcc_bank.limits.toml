@@ -25,3 +25,8 @@ name = ["core_clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline at RTL freeze: 75.870 x 219.780 um at 53% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 16675.0

@@ -86,3 +86,8 @@ min = 1060.0
 [[goal]]
 figure = "bench_export_cycles_per_record"
 max = 2.0
+
+# outline at RTL freeze: 428.544 x 240.840 um
+[[goal]]
+figure = "die_area_um2"
+max = 103211.0
