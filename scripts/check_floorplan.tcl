@@ -23,7 +23,7 @@ foreach line [split [read $stream] \n] {
   if {[llength $line] == 2} { set target([lindex $line 0]) [lindex $line 1] }
 }
 close $stream
-foreach key {utilization channel_max halo_x halo_y strip_edge max_layer} {
+foreach key {revision utilization utilization_min utilization_max channel_max halo_x halo_y strip_edge max_layer} {
   if {![info exists target($key)]} { puts "check_floorplan: FAIL settings lack $key"; exit 1 }
 }
 
@@ -105,12 +105,28 @@ foreach inst [$block getInsts] {
 }
 verdict "halos" [expr {[llength $intruders] == 0}] "[llength $intruders] cells inside a macro's halo [lrange $intruders 0 2]"
 
-# utilization: cell area over the core less the macros
+# utilization: cell area over the core less the macros, within the window
+# that the floorplan's rounding to whole rows leaves
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {$cell_area / ($core_area - $macro_area)}]
-set tolerance [setting CHECK_TOLERANCE 0.02]
-verdict "utilization" [expr {abs($utilization - $target(utilization)) <= $tolerance}] \
-  [format "%.1f%% against %.1f%% +- %.1f" [expr {100 * $utilization}] [expr {100 * $target(utilization)}] [expr {100 * $tolerance}]]
+verdict "utilization" [expr {$utilization >= $target(utilization_min) && $utilization <= $target(utilization_max)}] \
+  [format "%.2f%% of %.1f um2, from %.2f%% to %.2f%% (target %.0f%%)" [expr {100 * $utilization}] [expr {$core_area - $macro_area}] \
+    [expr {100 * $target(utilization_min)}] [expr {100 * $target(utilization_max)}] [expr {100 * $target(utilization)}]]
+
+# The second revision's strip: the fewest whole rows that bring the first
+# revision's placed cell area, less the margin, to the target.
+if {$target(revision) == 2} {
+  foreach key {first_die_height first_cell_area first_free_area strip_margin row_height} {
+    if {![info exists target($key)]} { puts "check_floorplan: FAIL settings lack $key"; exit 1 }
+  }
+  set row_area [expr {[um [$core dx]] * $target(row_height)}]
+  set kept [expr {$target(first_cell_area) * (1 - $target(strip_margin)) / $target(utilization)}]
+  set needed [expr {int(ceil(($target(first_free_area) - $kept) / $row_area - 1e-9))}]
+  set rows [expr {($target(first_die_height) - [um [$die dy]]) / $target(row_height)}]
+  verdict "strip" [expr {abs($rows - $needed) < 1e-6}] \
+    [format "%.2f rows, %d needed for %.1f um2 of cells in %.1f um2 (first revision), less %.1f%%" \
+      $rows $needed $target(first_cell_area) $target(first_free_area) [expr {100 * $target(strip_margin)}]]
+}
 
 # pins: sides and layers
 set layer_max [[[ord::get_db_tech] findLayer $target(max_layer)] getRoutingLevel]
@@ -165,7 +181,7 @@ proc scan_reaches {net target} {
       foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
-        if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        if {[regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
           foreach out [$inst getITerms] {
             if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend further [$out getNet] }
           }
@@ -189,7 +205,7 @@ proc scan_next {net} {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
         if {[[$iterm getMTerm] getName] eq "SI"} { return $inst }
-        if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        if {[regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
           foreach out [$inst getITerms] {
             if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend further [$out getNet] }
           }
@@ -246,7 +262,7 @@ while {[llength $nets]} {
       incr loads
       set inst [$iterm getInst]
       if {[[$iterm getMTerm] getName] eq "SE"} { incr enables; continue }
-      if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      if {[regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
         foreach out [$inst getITerms] {
           if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend further [$out getNet] }
         }

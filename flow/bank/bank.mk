@@ -10,6 +10,11 @@ BANK_MACROS := fakeram_256x128 fakeram_256x64
 BANK_SCAN_CHAINS ?= 8
 BANK_UTILIZATION ?= 0.53
 BANK_CELL_AREA ?= 4777
+# The second revision's own cell area at detailed placement falls short of the
+# first revision's: by 0.58% with the former 25-row strip (4,752.6 against
+# 4,780.4 um2, run second_revision_strip), because shorter rows hold fewer taps
+# and shorter wires take fewer repair buffers. The strip is sized for 0.6% less.
+BANK_STRIP_MARGIN ?= 0.006
 # the same headroom over the utilization in both revisions (0.62 at 53%, 0.66 at 56%)
 BANK_PLACE_DENSITY ?= $(if $(filter 2,$(REVISION)),0.66,0.62)
 # The write registers feed both ways' macros, so their nets pass under the tag
@@ -27,18 +32,22 @@ BANK_LAYOUT_ENV = FLOW_PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DESIGN=tcc_bank FLOW_BU
   BANK_UTILIZATION=$(BANK_UTILIZATION) BANK_CELL_AREA=$(BANK_CELL_AREA) BANK_TAG_FOOT=$(BANK_TAG_FOOT) \
   BANK_MOUTH_LENGTH=$(BANK_MOUTH_LENGTH) BANK_PLACE_OPTIONS="$(BANK_PLACE_OPTIONS)" \
   BANK_PLACE_DENSITY=$(BANK_PLACE_DENSITY) BANK_SCAN_CHAINS=$(BANK_SCAN_CHAINS) FLOW_REVISION=$(REVISION) \
-  FLOW_FIRST_FLOORPLAN=$(FIRST_BUILD)/tcc_bank/2_floorplan.def
+  BANK_STRIP_MARGIN=$(BANK_STRIP_MARGIN) FLOW_FIRST_FLOORPLAN=$(FIRST_BUILD)/tcc_bank/2_floorplan.def \
+  FLOW_FIRST_PLACEMENT=$(FIRST_BUILD)/tcc_bank/5_3_place.def
 
 $(BANK_DIR)/settings/synth.txt: FORCE
 	$(call settings,DEPTH=$(DEPTH) VTS=$(ASAP7_VTS) DONT_USE=$(DONT_USE) THREADS=$(THREADS))
 $(BANK_DIR)/settings/floorplan.txt: FORCE
-	$(call settings,REVISION=$(REVISION) UTILIZATION=$(BANK_UTILIZATION) CELL_AREA=$(BANK_CELL_AREA) TAG_FOOT=$(BANK_TAG_FOOT) MOUTH=$(BANK_MOUTH_LENGTH))
+	$(call settings,REVISION=$(REVISION) UTILIZATION=$(BANK_UTILIZATION) CELL_AREA=$(BANK_CELL_AREA) TAG_FOOT=$(BANK_TAG_FOOT) MOUTH=$(BANK_MOUTH_LENGTH) STRIP_MARGIN=$(BANK_STRIP_MARGIN))
 $(BANK_DIR)/settings/place.txt: FORCE
 	$(call settings,DENSITY=$(BANK_PLACE_DENSITY) CHAINS=$(BANK_SCAN_CHAINS) OPTIONS=$(BANK_PLACE_OPTIONS))
 
 # 1 synthesis, in the second revision the first revision's netlist
 ifeq ($(REVISION),2)
 $(eval $(call first_revision_netlist,tcc_bank))
+# the strip is sized from the first revision's placement, brought up to date there first
+$(FIRST_BUILD)/tcc_bank/5_3_place.def: FORCE
+	$(MAKE) --no-print-directory REVISION=1 $@
 else
 $(BANK_SYNTH): $(call hashes,$(BANK_RTL) $(BANK_SDC) tools/synth.tcl) $(BANK_DIR)/settings/synth.txt
 	@rm -rf $(BANK_DIR)/1_synth
@@ -55,7 +64,7 @@ $(BANK_DIR)/synth.v: $(BANK_SYNTH)
 bank_stage_inputs = $(call hashes,$(BANK_SDC) $(FLOW_COMMON) flow/bank/$(1).tcl $(2))
 
 $(BANK_DIR)/2_floorplan.def $(BANK_DIR)/floorplan.settings &: $(call bank_stage_inputs,floorplan,$(BANK_SYNTH)) $(BANK_DIR)/settings/floorplan.txt \
-    $(if $(filter 2,$(REVISION)),$(call hashes,$(FIRST_BUILD)/tcc_bank/2_floorplan.def))
+    $(if $(filter 2,$(REVISION)),$(call hashes,$(FIRST_BUILD)/tcc_bank/5_3_place.def $(FIRST_BUILD)/tcc_bank/2_floorplan.def))
 	$(call timed,$(BANK_LOGS),2_floorplan) env $(BANK_LAYOUT_ENV) $(call run_layout,flow/bank/floorplan.tcl,$(BANK_LOGS)/2_floorplan.log)
 $(BANK_DIR)/3_pdn.def: $(call bank_stage_inputs,pdn,$(BANK_DIR)/2_floorplan.def)
 	$(call timed,$(BANK_LOGS),3_pdn) env $(BANK_LAYOUT_ENV) $(call run_layout,flow/bank/pdn.tcl,$(BANK_LOGS)/3_pdn.log)
@@ -144,20 +153,34 @@ bank_check = env CHECK_DEF=$(1) CHECK_SETTINGS=$(BANK_DIR)/floorplan.settings CH
   CHECK_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(foreach macro,$(BANK_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)" \
   CHECK_NORTH="stb_* cfg_* walk_*" CHECK_SOUTH="bex_* core_clk core_rst_n scan_* test_mode" \
   $(call run_layout,scripts/check_floorplan.tcl,$(2))
-$(BANK_DIR)/check_floorplan.passed: $(call hashes,$(BANK_DIR)/5_2_scan_stitch.def $(BANK_DIR)/floorplan.settings scripts/check_floorplan.tcl)
-	$(call bank_check,$(BANK_DIR)/5_2_scan_stitch.def,$(BANK_LOGS)/check_floorplan.log) || { tail -20 $(BANK_LOGS)/check_floorplan.log; exit 1; }
+# on the detailed placement, where the specification measures utilization
+$(BANK_DIR)/check_floorplan.passed: $(call hashes,$(BANK_DIR)/5_3_place.def $(BANK_DIR)/floorplan.settings scripts/check_floorplan.tcl)
+	$(call bank_check,$(BANK_DIR)/5_3_place.def,$(BANK_LOGS)/check_floorplan.log) || { tail -20 $(BANK_LOGS)/check_floorplan.log; exit 1; }
 	@grep '^check_floorplan' $(BANK_LOGS)/check_floorplan.log
 	@touch $@
 
 # The check must be seen to fail: a copy of the placed design with way 0's
 # first record macro turned a quarter and moved across the west channel.
-bank-check-floorplan-broken: $(BANK_DIR)/5_2_scan_stitch.def
+bank-check-floorplan-broken: $(BANK_DIR)/5_3_place.def
 	sed -E '/^ *- u_rec0a[^ ]* fakeram/ s/\( [0-9]+ [0-9]+ \) FN/( 1080 170000 ) W/' $< > $(BANK_DIR)/broken.def
 	@if ! grep -Eq '^ *- u_rec0a.*\) W ;' $(BANK_DIR)/broken.def; then echo "broken copy not made"; exit 1; fi
 	@if $(call bank_check,$(BANK_DIR)/broken.def,$(BANK_LOGS)/check_floorplan_broken.log); then \
 	  echo "check_floorplan passed a broken floorplan"; exit 1; fi
 	@grep '^check_floorplan' $(BANK_LOGS)/check_floorplan_broken.log
 	@echo "check_floorplan failed on the broken copy, as it must"
+
+# and on a placed bank whose north strip is one row shallower: in the first
+# revision the utilization falls out of its window, in the second the strip is
+# one row short of what the first revision's placement needs
+bank-check-strip-broken: $(BANK_DIR)/5_3_place.def
+	awk -f tests/cases/floorplan/strip_one_row_short.awk $< $< > $(BANK_DIR)/strip_broken.def
+	@if cmp -s $< $(BANK_DIR)/strip_broken.def; then echo "broken copy not made"; exit 1; fi
+	@if $(call bank_check,$(BANK_DIR)/strip_broken.def,$(BANK_LOGS)/check_strip_broken.log); then \
+	  echo "check_floorplan passed a strip one row short"; exit 1; fi
+	@grep -E '^check_floorplan: (FAIL|ok  ) (utilization|strip)' $(BANK_LOGS)/check_strip_broken.log
+	@grep -Eq '^check_floorplan: FAIL $(if $(filter 2,$(REVISION)),strip,utilization)' $(BANK_LOGS)/check_strip_broken.log || \
+	  { echo "check_floorplan failed for another reason"; exit 1; }
+	@echo "check_floorplan failed on the strip one row short, as it must"
 
 # picture of the placed bank
 doc/tcc_bank_placed.png: $(call hashes,$(BANK_DIR)/5_3_place.def scripts/layout_picture.tcl)
@@ -171,7 +194,7 @@ bank-early: $(BANK_EARLY_DEF)
 	signoff run signoff/tcc_bank.toml --early $< --out $(BANK_DIR)/early
 
 .PHONY: bank-synth bank-floorplan bank-pdn bank-scan-swap bank-global-place bank-stitch bank-place bank-cts bank-global-route bank-detail-route bank-fill bank-final bank-gds bank bank-timing \
-  bank-equiv bank-check-floorplan bank-check-floorplan-broken bank-picture bank-abstract bank-views bank-early ci-bank
+  bank-equiv bank-check-floorplan bank-check-floorplan-broken bank-check-strip-broken bank-picture bank-abstract bank-views bank-early ci-bank
 bank-synth: $(BANK_DIR)/synth.v
 bank-floorplan: $(BANK_DIR)/2_floorplan.def
 bank-pdn: $(BANK_DIR)/3_pdn.def
@@ -193,6 +216,6 @@ bank-picture: doc/tcc_bank_placed.png
 bank-abstract: $(BANK_DIR)/tcc_bank.lef
 bank-views: $(BANK_VIEWS)
 
-# continuous integration: the bank through global placement and scan
-# stitching, its checks, and the proof of that netlist against the RTL
-ci-bank: bank-stitch bank-check-floorplan bank-check-floorplan-broken bank-equiv
+# continuous integration: the bank through detailed placement, its checks,
+# and the proof of the stitched netlist against the RTL
+ci-bank: bank-place bank-check-floorplan bank-check-floorplan-broken bank-check-strip-broken bank-equiv

@@ -62,16 +62,25 @@ set margin 1.08
 set halo_x 1.0
 set halo_y 1.08
 set record_top [expr {[snap_up $margin $macro_step_y] + [snap_up $record_height $macro_step_y] + $record_height - $margin}]
-proc strip_depth {width height} {
+
+# The north strip is the shallowest whole number of rows whose loss brings
+# the given cell area to the second revision's utilization. The second
+# revision's own placement holds a little less cell area than the first's
+# (BANK_STRIP_MARGIN), so the strip is sized for that much less.
+set second_utilization 0.56
+set strip_margin [flow_env BANK_STRIP_MARGIN]
+proc strip_depth {width height cells} {
   set free [expr {$width * $height - $::macro_area}]
-  snap_up [expr {$free * (1.0 - 53.0 / 56.0) / $width}] $::row_height
+  set kept [expr {$cells * (1.0 - $::strip_margin) / $::second_utilization}]
+  snap_up [expr {($free - $kept) / $width}] $::row_height
 }
+
 set core_area [expr {$macro_area + $placed_area / $utilization}]
 set channel $channel_max
 for {set round 0} {$round < 4} {incr round} {
   set core_width [expr {2 * $record_width + $tag_width + 2 * $channel}]
   set core_height [snap_up [expr {$core_area / $core_width}] $row_height]
-  set least_height [snap_up [expr {$record_top + $halo_y + [strip_depth $core_width $core_height]}] $row_height]
+  set least_height [snap_up [expr {$record_top + $halo_y + [strip_depth $core_width $core_height $placed_area]}] $row_height]
   if {$core_height >= $least_height} break
   set channel [expr {min($channel_max, ($core_area / $least_height - 2 * $record_width - $tag_width) / 2.0)}]
 }
@@ -86,16 +95,64 @@ set core_width [expr {$east_sites * $site_width}]
 # the measured cell area lands on the target utilization
 set core_height [expr {max($least_height, round($core_area / $core_width / $row_height) * $row_height)}]
 set east_x [expr {$margin + $core_width - $record_width}]
-set strip [strip_depth $core_width $core_height]
+
+# The first revision keeps its macros out of a strip sized from the planned
+# cell area. The second revision sizes it from the cell area of the first
+# revision's detailed placement, counted as the utilization check counts it:
+# macros, fill, decap and clock tree left out.
+set revision [flow_env FLOW_REVISION 1]
+set strip_cells $placed_area
+if {$revision == 2} {
+  set placement [flow_env FLOW_FIRST_PLACEMENT]
+  set stream [open $placement]
+  set text [read $stream]
+  close $stream
+  set first_die [list 0 0 [expr {round(($core_width + 2 * $margin) * $dbu)}] [expr {round(($core_height + 2 * $margin) * $dbu)}]]
+  if {![regexp {\nDIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \) ;} $text -> x0 y0 x1 y1] || [list $x0 $y0 $x1 $y1] ne $first_die} {
+    error "floorplan: $placement is not the first revision of this outline ($first_die)"
+  }
+  if {![regexp {\nCOMPONENTS \d+ ;(.*?)\nEND COMPONENTS} $text -> components]} {
+    error "floorplan: $placement has no components"
+  }
+  set strip_cells 0.0
+  foreach {line name master_name} [regexp -all -inline -line {^\s*- (\S+) (\S+)} $components] {
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} { error "floorplan: no view of $master_name, placed in the first revision" }
+    if {[$master isBlock] || [regexp {^(FILLER|DECAP)} $master_name] || [regexp {^(clkbuf|clkload|cts)} $name]} continue
+    set strip_cells [expr {$strip_cells + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+  set first_free [expr {$core_width * $core_height - $macro_area}]
+  puts [format "floorplan: first revision placed %.1f um2 of cells in %.1f um2 free, %.2f%%" \
+    $strip_cells $first_free [expr {100 * $strip_cells / $first_free}]]
+}
+set strip [strip_depth $core_width $core_height $strip_cells]
 set strip_edge [expr {$margin + $core_height - $strip}]
 
 # The second revision gives up the north strip: the core ends at the strip's
 # edge, and everything below it is laid out as in the first revision.
-set revision [flow_env FLOW_REVISION 1]
+#
+# Utilization window of the floorplan check. The first revision's height is
+# rounded to the nearest row, so its planned cell area lands within half a
+# row's share of the target either way. The second revision's strip is rounded
+# up, so the first revision's cell area less the margin lands at most one row's
+# share above the target. The second revision's own cell area lies between that
+# and the first's, so its figure lies between the target and
+# (target + one row's share) / (1 - margin).
 set target_utilization $utilization
+set strip_settings {}
 if {$revision == 2} {
+  set strip_settings [list first_die_height [expr {$core_height + 2 * $margin}] first_cell_area $strip_cells \
+    first_free_area $first_free strip_margin $strip_margin row_height $row_height]
   set core_height [expr {$core_height - $strip}]
-  set target_utilization 0.56
+  set target_utilization $second_utilization
+}
+set row_share [expr {$target_utilization * $core_width * $row_height / ($core_width * $core_height - $macro_area)}]
+if {$revision == 2} {
+  set utilization_min $target_utilization
+  set utilization_max [expr {($target_utilization + $row_share) / (1 - $strip_margin)}]
+} else {
+  set utilization_min [expr {$target_utilization - $row_share / 2}]
+  set utilization_max [expr {$target_utilization + $row_share / 2}]
 }
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
@@ -276,8 +333,9 @@ set_routing_layers -signal $flow_min_layer-$flow_max_layer
 
 # settings for the checks of the floorplan
 set settings [open $flow_build/floorplan.settings w]
-foreach {key value} [list revision $revision utilization $target_utilization channel_max $channel_max halo_x $halo_x halo_y $halo_y \
-    strip_edge $strip_edge max_layer $flow_max_layer macro_area $macro_area] {
+foreach {key value} [list revision $revision utilization $target_utilization utilization_min $utilization_min \
+    utilization_max $utilization_max channel_max $channel_max halo_x $halo_x halo_y $halo_y \
+    strip_edge $strip_edge max_layer $flow_max_layer macro_area $macro_area {*}$strip_settings] {
   puts $settings "$key $value"
 }
 close $settings
