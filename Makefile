@@ -98,3 +98,4 @@ ci-top-early:
 
 -include flow/top/top.mk
 -include scripts/signoff/signoff.mk
+-include flow/handoff/handoff.mk
