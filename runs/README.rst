@@ -62,6 +62,8 @@ run                                     date        stage reached          WNS p
 `second_revision`_ tcc_bank             2026-12-25  sign-off               +42.9     0          +2.4 FF   1         0     5,114
 `second_revision`_ tcc_top first grid   2026-12-25  sign-off, failed ir    +41.8     0          +10.2 FF  0         0     6,500
 `second_revision`_ tcc_top grid moved   2026-12-25  sign-off               +18.6     0          +9.2 FF   0         0     6,096
+`handoff_readback`_ first revision      2026-12-25  hand-off read-back     --        --         --        --        --    --
+`handoff_readback`_ second revision     2026-12-25  hand-off read-back     --        --         --        --        --    --
 ======================================  ==========  =====================  ========  =========  ========  ========  ====  ========
 
 DRC is not counted before detailed routing, and from routing on it is the router checker's marker
@@ -101,4 +103,4 @@ marked FF. The top's rows rest on a stand-in or on the placed bank's abstract an
 .. _tcc_top_boundary_balance: tcc_top_boundary_balance.rst
 .. _signoff_third: signoff_third.rst
 .. _second_revision: second_revision.rst
-
+.. _handoff_readback: handoff_readback.rst
