@@ -6,8 +6,9 @@ record to the host when it is evicted, aged out or flushed, or when a counter re
 its range. It is built in ASAP7 for a core clock of 1.06 GHz (943 ps) as a top level,
 `tcc_top`, with four copies of one hardened partition, `tcc_bank`, 26 SRAM macros in all.
 The design is described in [doc/specification.rst](doc/specification.rst), its ports and
-registers in [doc/interface.rst](doc/interface.rst), and the review of the plan in
-[doc/design_review.rst](doc/design_review.rst).
+registers in [doc/interface.rst](doc/interface.rst), the review of the plan in
+[doc/design_review.rst](doc/design_review.rst), and the hand-off views and how to integrate the
+block in [doc/integration.rst](doc/integration.rst).
 
 ![routed tcc_top, M6 and M7 over the four banks](doc/tcc_top_routed.png)
 
