@@ -98,4 +98,5 @@ ci-top-early:
 
 -include flow/top/top.mk
 -include scripts/signoff/signoff.mk
+-include tests/mutants/mutants.mk
 -include flow/handoff/handoff.mk
