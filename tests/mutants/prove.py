@@ -62,8 +62,10 @@ def main():
     parser.add_argument("--build", type=pathlib.Path, required=True)
     parser.add_argument("--rtl", type=pathlib.Path, default=pathlib.Path("rtl"))
     parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--expect", choices=["EQUAL", "DIFFERENT"], help="outcome, else the case's own")
     arguments = parser.parse_args()
     case = cases.CASES[arguments.case]
+    expect = arguments.expect or case["expect"]
     build = arguments.build.resolve() / arguments.case
     shutil.rmtree(build, ignore_errors=True)
     build.mkdir(parents=True)
@@ -111,7 +113,7 @@ def main():
         outcome = "UNDECIDED"
         detail = f"sby exit {code}"
     print(f"mutant-proof {arguments.case} ({case['level']}): {outcome}, {detail}")
-    sys.exit(0 if outcome == case["expect"] else 1)
+    sys.exit(0 if outcome == expect else 1)
 
 
 if __name__ == "__main__":
