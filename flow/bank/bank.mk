@@ -11,18 +11,22 @@ BANK_SCAN_CHAINS ?= 8
 BANK_UTILIZATION ?= 0.53
 BANK_CELL_AREA ?= 4777
 # The second revision's own cell area at detailed placement falls short of the
-# first revision's: by 0.58% with the former 25-row strip (4,752.6 against
-# 4,780.4 um2, run second_revision_strip), because shorter rows hold fewer taps
-# and shorter wires take fewer repair buffers. The strip is sized for 0.6% less.
-BANK_STRIP_MARGIN ?= 0.006
+# first revision's, because shorter rows hold fewer taps and shorter wires take
+# fewer repair buffers. Over the strips of 25 to 29 rows and the placement
+# settings tried, the shortfall was 0.1% to 1.02% (run second_revision_strip),
+# so the strip is sized for 1.1% less.
+BANK_STRIP_MARGIN ?= 0.011
 # the same headroom over the utilization in both revisions (0.62 at 53%, 0.66 at 56%)
 BANK_PLACE_DENSITY ?= $(if $(filter 2,$(REVISION)),0.66,0.62)
 # The write registers feed both ways' macros, so their nets pass under the tag
 # column: its foot stands at the top of the planned 20 to 30 um.
 BANK_TAG_FOOT ?= 28
 # soft blockages at the channels' mouths beside the tag column, and placement
-# that swells cells where routes crowd
-BANK_MOUTH_LENGTH ?= 10
+# that swells cells where routes crowd. The second revision's channels hold
+# more cells: with 10 um mouths its 29-row strip left 8 gcell edges over
+# capacity and 5,688 router violations in the west channel beside the tag
+# column's foot and top, and with 20 um mouths none (run second_revision_strip).
+BANK_MOUTH_LENGTH ?= $(if $(filter 2,$(REVISION)),20,10)
 BANK_PLACE_OPTIONS ?= -routability_driven -routability_target_rc_metric 0.8 -routability_max_inflation_ratio 4
 BANK_EQUIV_SECONDS ?= 600
 
@@ -81,10 +85,7 @@ $(BANK_DIR)/5_3_place.def: $(call bank_stage_inputs,detail_place,$(BANK_DIR)/5_2
 # 10 fill and extraction, 11 ECO on the routed bank; repair looks at the slow
 # and the fast corner together
 BANK_CLOCK_LAYERS ?= M4-M5
-# In the second revision global routing leaves one gcell edge one track over,
-# beside the tag column's closed gap (one net, no capacity); the detailed
-# router closes it without a violation, so the flow goes on there.
-BANK_ALLOW_OVERFLOW ?= $(if $(filter 2,$(REVISION)),1,0)
+BANK_ALLOW_OVERFLOW ?= 0
 BANK_ROUTE_ENV = $(BANK_LAYOUT_ENV) FLOW_CORNERS="SS FF" FLOW_CLOCK_LAYERS=$(BANK_CLOCK_LAYERS) \
   BANK_ALLOW_OVERFLOW=$(BANK_ALLOW_OVERFLOW)
 $(BANK_DIR)/settings/route.txt: FORCE
