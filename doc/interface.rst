@@ -230,6 +230,11 @@ export records          bank          0, then 3       when the arbiter frees a r
                                       (ARB_SLOTS)     slot
 ======================  ============  ==============  ===================================
 
+The walker relies only on the order that the credit of op 3 gives, in which the
+drains of a drain-buffer operation enter the pipeline ahead of every later walk
+operation of the bank. The cycle in which that credit returns moves the
+flush's records by a few cycles and is otherwise not seen at the top's ports.
+
 The ingress and walker reset their counters to the full value. The bank starts
 with no export credit, and the arbiter pulses ``bex_credit`` three times after
 reset and once for each slot freed later. ``bex_valid`` is high for one cycle
@@ -302,7 +307,7 @@ must accept each order listed.
        update link has been idle for 64 ``core_clk`` cycles with ``exp_tready``
        high exports every held count. All its records have left once
        STATUS.FLUSH_BUSY reads 0 and ``exp_tvalid`` has then stayed low for 64
-       ``core_clk`` cycles.
+       ``core_clk`` cycles. The cycles in which its records leave are free.
    * - A FLUSH write during a flush or during the store clear
      - It is ignored and completes without error.
    * - An APB access against a core reset

@@ -492,6 +492,19 @@ their set was flushed, and stay there. The drains of marked entries reach the
 store ahead of the flush operations because drains go first and the starvation
 count is 0 when the first flush operation reaches the head of the walk queue.
 
+The cycles in which a flush's records leave are not specified. A flush fixes
+which counts and records it covers, that each bank's records leave in the order
+in which the bank made them, and the end that STATUS.FLUSH_BUSY and the idle
+rule of the Sundsvall-TCC interface, Requests that meet, give. Within these its
+records can leave a few cycles earlier or later. The requirements and the
+architecture ask only that a flush drains every buffer and then exports every
+valid record, and the collector adds the records of one flow whatever the
+cycle in which each arrives, so no user of the block can depend on that cycle.
+A bank that returned the credit of its drain-buffer operation while the last
+drain still waited in the drain register would change only these cycles,
+because that drain would still enter the pipeline ahead of the bank's flush
+operations.
+
 The age threshold must exceed R plus one walk period. Counts wait in a buffer
 for up to R before the store's last-seen time reflects them, and the walker
 reaches each set once per walk period. With the threshold above both, a flow
