@@ -1096,8 +1096,9 @@ Cases from the mutant check
 The mutant check of sign-off changes one bit of the RTL at a time and runs every
 testbench run against the changed design. The changes below passed every run of
 an earlier testbench. Each is listed with what it does at the ports, and with the
-run whose check now fails on it or the reason why no input can show it. The runs
-are named by their ``test`` plusarg.
+run whose check now fails on it, the proof that it changes nothing, or the reason
+why it still stands. The runs are named by their ``test`` plusarg and the proofs
+by their case in ``tests/mutants/cases.py``.
 
 .. list-table::
    :header-rows: 1
@@ -1105,7 +1106,7 @@ are named by their ``test`` plusarg.
 
    * - change
      - effect at the ports
-     - testbench run
+     - testbench run or proof
    * - The walker keeps offering the current step of a drain-buffer or flush
        pass to ``u_bank2`` after that bank has taken it.
      - While another bank waits for a walk credit, ``u_bank2`` takes the same
@@ -1117,35 +1118,48 @@ are named by their ``test`` plusarg.
        each other bank after STATUS.FLUSH_BUSY reads 1 must stay out of the
        records of that flush.
    * - In ``u_bank0`` a clear operation no longer issues ahead of a drain that
-       waits for export room.
-     - None. Clear operations are sent only in the store clear after a core
-       reset, while the buffers are empty and ``upd_ready`` is low, so no drain
-       ever waits beside one.
-     - none, no input shows it
+       waits for export room (top survivor 18, ``tcc_rmw.sv`` line 122).
+     - None at the top's ports. Clear operations are sent only in the store
+       clear after a core reset, while the buffers are empty and ``upd_ready``
+       is low, so no drain ever waits beside one. At the bank's own ports a
+       clear operation can meet a waiting drain, and it then issues later
+       (``clear_room_bank``), so only the top can be proved equal.
+     - none. It stands as a survivor: no run can show it, and no proof of the
+       top was made, because clear operations run for 512 cycles after each
+       core reset, beyond the depth that a bounded proof of the top reaches.
    * - A bank takes the operation code left in the walk queue's next slot as a
-       drain-buffer request while the queue is empty.
-     - None. After a drain-buffer operation the walker sends the flush
-       operations of sets 0 to 3 with all four walk credits, and they refill
-       its slot before the queue can run empty. Such a slot is therefore seen
-       only in the first cycles after a core reset, when the buffer is empty.
-       The first clear operation then arrives 4 cycles after the bank leaves
-       reset, in a cycle in which the flush that the slot started is not
-       completing, so no operation is taken out of the queue.
-     - none, no input shows it
+       drain-buffer request while the queue is empty (bank survivor 5,
+       ``tcc_bank.sv`` line 117).
+     - None at the top's ports. After a drain-buffer operation the walker sends
+       the flush operations of sets 0 to 3 with all four walk credits, and they
+       refill its slot before the queue can run empty. Such a slot is therefore
+       seen only in the first cycles after a core reset, while the buffer is
+       empty and the store clear rewrites the four slots. At the bank's own
+       ports a walk operation that arrives in the bank's first cycle out of
+       reset, with code 3 left in slot 0, is taken out of the queue by the
+       flush that the slot started and never issues (``drain_request_bank``).
+     - ``drain_request_top``: equal at the ports of ``tcc_top``, with the
+       change in all four banks, in a bounded proof of 40 cycles that covers
+       the cycles after a reset (see below). Later cycles rest on the
+       walker's order above.
    * - The drain-buffer operation completes while the last drain that it caused
-       still waits in the drain register.
+       still waits in the drain register (bank survivor 94, ``tcc_preagg.sv``
+       line 316).
      - The walk credit returns before that drain has left the drain register
-       (two cycles early when the drain issues at once), and the flush
-       operations can start that much earlier. The drain still enters the
-       pipeline ahead of every flush operation of its bank, because drains go
-       before walk operations and the starvation count is 0 when the first
-       flush operation arrives. No stated behaviour changes.
-     - none, timing within the stated bounds
+       (two cycles early when the drain issues at once, one cycle late when
+       the buffer holds no counts), and the flush's records leave that much
+       earlier or later. The drain still enters the pipeline ahead of every
+       flush operation of its bank, because drains go before walk operations
+       and the starvation count is 0 when the first flush operation arrives.
+     - none. It stands as a survivor: the cycles in which a flush's records
+       leave are free (Walker and aging), so no check may depend on them.
    * - The input queue loads its head register in every cycle in which the head
-       is free, also with nothing to load.
+       is free, also with nothing to load (bank survivor 97,
+       ``tcc_bank_inq.sv`` line 35).
      - None. The buffer reads the head register only while its valid bit is
        set.
-     - none, no input shows it
+     - ``inq_head_load``: proved equal at the ports of ``tcc_bank`` by
+       k-induction of depth 2.
    * - The valid bit of buffer entry 9 rises after a core reset, and the entry
        keeps the key that it held before the reset.
      - The first update of that flow after the reset hits entry 9 instead of
@@ -1153,6 +1167,72 @@ are named by their ``test`` plusarg.
      - ``pipeline``, directed: after a core reset the flow that held each
        bank's highest entry and then a new flow of the same set are sent. At
        the flush the first must leave first, from way 0.
+
+Proofs of mutants
+~~~~~~~~~~~~~~~~~
+
+``make mutant-proofs`` proves each case of ``MUTANT_PROOFS`` and fails unless
+every one is proved equal, and ``make mutant-bounded`` does the same for the
+bounded cases of ``MUTANT_BOUNDED``. ``make mutant-proofs-broken`` runs a change
+that the ports show and passes only when that proof fails, and
+``make mutant-differences`` runs the cases that must find a difference. A script applies the mutation to a
+copy of the RTL in the build folder (``MUTANT_BUILD``). Yosys reads both
+copies of the level, flattens them, and brings out every register as a pair of
+ports for its present and next value. The miter holds one set of registers for
+both copies, and asserts in every cycle that the two compute the same next value
+of every register and the same outputs. The two are then equal at the level's
+ports in every cycle, by induction over the cycles. A register that the case
+names as free has its own copy in the changed design and is compared only while
+its condition holds. The proofs run in SymbiYosys on smtbmc with z3, with
+these settings:
+
+- The SRAMs are black boxes. Their pins are compared like outputs, and their
+  read data is one free value shared by both copies.
+- Each clock gate becomes the enable of its registers, which is what the gate
+  passes at a rising edge. ``test_mode`` and ``scan_en`` are held at 0, as the
+  mutant check holds a clock gate's test pin.
+- Both copies start from the same power-up state, with the reset pipeline set,
+  and the core reset is held for the first 2 cycles (8 at the top). An x of the
+  RTL is read as 0 in both copies.
+- A bounded check from the reset allows one reset, which covers every state that
+  a reset of the specified length can leave.
+
+The cases were run at commit ``59dbcea`` by ``make mutant-proofs``,
+``make mutant-bounded``, ``make mutant-proofs-broken`` and
+``make mutant-differences``.
+
+=======================  ========  =========================  =====================================
+case                     level     proof                      outcome
+=======================  ========  =========================  =====================================
+``inq_head_load``        tcc_bank  k-induction, depth 2       equal
+``drain_request_top``    tcc_top   bounded, 40 cycles         equal in every cycle checked
+``inq_head_load_broken`` tcc_bank  k-induction, depth 6       differs, head register in cycle 4
+``drain_request_bank``   tcc_bank  bounded, 16 cycles         differs, walk queue count in cycle 4
+``clear_room_bank``      tcc_bank  bounded, 20 cycles         differs, operation issue in cycle 11
+=======================  ========  =========================  =====================================
+
+A proof of depth 2 holds in every cycle, because its induction step starts from
+any state that satisfies the assertions. The bounded proof of the top holds the
+core reset for cycles 0 to 7 and checks up to cycle 39, 32 cycles past the
+reset. A stale drain-buffer code can be read only until the store clear has
+written each of the four walk queue slots. The first clear operation reaches a
+bank 4 cycles after the bank leaves reset, which is 9 edges after the reset
+ends, and the walker sends the first four in consecutive cycles while it holds
+all four credits, so the last slot is written by the 12th edge. The check thus
+covers that window with 20 cycles to spare. A reset held longer than 8 cycles
+leaves the same states, because every register that a reset sets is set by then
+and the others can hold any value, as from power-up. The broken case is a change
+of the same line that stops an update pushed into an empty queue from loading
+the head register. Its proof fails, and ``make mutant-proofs`` with
+``MUTANT_PROOFS=inq_head_load_broken`` ends in an error::
+
+   mutant-proof inq_head_load_broken (tcc_bank): DIFFERENT, counterexample of the base case, first failed assertion head step 4
+
+Two survivors have no proof and no killing test. The clear operation's room
+test in ``u_bank0`` (top survivor 18) acts only during the store clear, which a
+bounded proof of the top cannot reach, and the early completion of the
+drain-buffer operation (bank survivor 94) changes the cycles of a flush's
+records, which are free.
 
 RTL freeze
 ----------
