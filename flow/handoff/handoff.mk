@@ -9,7 +9,8 @@ HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 HANDOFF_THREADS ?= 4
 HANDOFF_SCRIPTS := flow/handoff
-HANDOFF_SIGNOFF ?= $(BUILD)/so/tcc_top-signoff
+HANDOFF_BANK_SIGNOFF ?= $(or $(SO_BANK_RUN),$(BUILD)/so/tcc_bank-signoff)
+HANDOFF_TOP_SIGNOFF ?= $(or $(SO_TOP_RUN),$(BUILD)/so/tcc_top-signoff)
 HANDOFF_TOLERANCE ?= 5
 HANDOFF_BANK_GROUPS := steering:stb_* config:cfg_* walk:walk_* export:bex_* scan:scan_*,test_mode
 HANDOFF_TOP_GROUPS := update:upd_* time:tod_ns* export:exp_* \
@@ -37,11 +38,15 @@ $(HANDOFF_TOP)/tcc_top.gds: FORCE
 $(HANDOFF_TOP)/tcc_top.v: FORCE
 	$(call handoff_take,$(TOP_DIR)/final.v,$(TOP_DIR)/final.def)
 
-# The kit has one set of extraction rules, so every corner's SPEF is the flow's one extraction.
-$(HANDOFF_BANK)/tcc_bank_%.spef: FORCE
-	$(call handoff_take,$(BANK_DIR)/final.spef)
-$(HANDOFF_TOP)/tcc_top_%.spef: FORCE
-	$(call handoff_take,$(TOP_DIR)/final.spef,$(TOP_DIR)/final.def)
+# Each corner's SPEF is the one that the level's sign-off run extracted and timed, so that the
+# views and the SDC give sign-off's port timing; the flow's own extraction put it up to 12 ps off.
+# A hand-off follows sign-off, so it stops where that run is missing or read another layout. The
+# kit has one set of extraction rules, so the three corners' files are alike.
+handoff_parasitics = $(PYTHON) $(HANDOFF_SCRIPTS)/parasitics.py --run $(1) --level $(2) --corner $* --layout $< --out $@
+$(HANDOFF_BANK)/tcc_bank_%.spef: $(HANDOFF_WORK)/rev$(REVISION)/tcc_bank/final.def FORCE
+	$(call handoff_parasitics,$(HANDOFF_BANK_SIGNOFF),tcc_bank)
+$(HANDOFF_TOP)/tcc_top_%.spef: $(HANDOFF_WORK)/rev$(REVISION)/tcc_top/final.def FORCE
+	$(call handoff_parasitics,$(HANDOFF_TOP_SIGNOFF),tcc_top)
 
 # the database and the bank views that the top was closed with, for the sessions below
 $(HANDOFF_WORK)/tcc_top/final.odb: FORCE
@@ -160,6 +165,6 @@ handoff-readback: $(foreach corner,$(HANDOFF_READBACK_CORNERS),$(HANDOFF_READBAC
     $(call hashes,$(HANDOFF_SCRIPTS)/readback.py)
 	$(PYTHON) $(HANDOFF_SCRIPTS)/readback.py --groups "$(HANDOFF_TOP_GROUPS)" --corners $(HANDOFF_READBACK_CORNERS) \
 	  --readback $(HANDOFF_READBACK)/ports_CORNER.txt --flat $(HANDOFF_WORK)/tcc_top_func_CORNER_ports.txt \
-	  --signoff $(HANDOFF_SIGNOFF)/timing/func/CORNER/sta.tsv --signoff-report $(HANDOFF_SIGNOFF)/report.json \
+	  --signoff $(HANDOFF_TOP_SIGNOFF)/timing/func/CORNER/sta.tsv --signoff-report $(HANDOFF_TOP_SIGNOFF)/report.json \
 	  --layout $(HANDOFF_WORK)/rev$(REVISION)/tcc_top/final.def \
 	  --tolerance $(HANDOFF_TOLERANCE) --out $(HANDOFF_READBACK)/comparison.rst
