@@ -874,30 +874,56 @@ Second revision
 
 The second revision is built from the same netlist. Each bank gives up a strip
 of depth d along its north edge, deep enough to raise its utilization from 53%
-to 56%, and the top loses the same depth. With W the bank width and F the free
-area (core less macros),
+to 56%, and the top loses the same depth. The strip is sized from the first
+revision's detailed placement, with A its cell area and F its free area (core
+less macros), both as defined under Utilization, and W the bank width:
 
-  d x W = F x (1 - 53/56),
+  d x W >= F - A x (1 - m) / 0.56,
 
-rounded up to a whole row. At the estimated outline F is 13,024 - 7,022 =
-6,002 um2, so d x 74 = 321.5 um2, d = 4.35 um, which rounds up to 17 rows
-(4.59 um, estimate). The north pins of the top and of each bank move south by d
-in the same order, and the west, east and south pins do not move. Clocks,
-constraints and targets are those of the first revision. A script compares the
-kept pins of the two revisions.
+with d rounded up to a whole row. The margin m stands for the second
+revision's own placement, whose cell area falls short of the first revision's,
+because its shorter rows hold fewer taps and its shorter wires take fewer
+repair buffers. Over the strips of 25 to 29 rows and the placement settings
+tried in run second_revision_strip the shortfall was 0.1% to 1.02%, so m is
+1.1%. At the estimated outline, with A = 0.53 F and no margin, the rule gives
+17 rows (4.59 um, estimate).
+
+The first revision's placement, as the release run of signoff_third rebuilt it
+(commit fb5c560), holds A = 4,780.4 um2 in F = 9,018.4 um2 (53.01%) with
+W = 73.710 um, so
+
+  d x 73.710 >= 9,018.4 - 4,780.4 x 0.989 / 0.56 = 575.8 um2,
+
+d >= 7.812 um, which rounds up to 29 rows (7.830 um). The north pins of the top
+and of each bank move south by d in the same order, and the west, east and
+south pins do not move. Clocks, constraints and targets are those of the first
+revision. A script compares the kept pins of the two revisions.
+
+The floorplan check holds each revision's utilization to the window that its
+rounding leaves. The first revision's height is rounded to the nearest row, so
+its figure lies within half a row's share of 53% either way (52.94% to 53.06%).
+The second revision's strip is rounded up and its cell area lies between the
+first revision's less m and the first revision's, so its figure lies between
+56% and (56% + one row's share) / (1 - m), 56.00% to 56.76%, where one row's
+share is 56% of a row's area over the free area. The check also holds the strip
+to the number of rows that the rule gives from the first revision's figures.
 
 ``make REVISION=2`` lays out the first revision's synthesized netlists of both
 levels in a build folder of their own. The bank's floorplan is computed as in
-the first revision, and its core then ends at the strip's edge, so that the
-macros, halos, blockages and taps below it stand exactly as before. Every bank
+the first revision, its strip from the first revision's placed database, and
+its core then ends at the strip's edge, so that the macros, halos and taps
+below it stand exactly as before. The soft blockages at the channels' mouths
+beside the tag column are 20 um long instead of 10, because the second
+revision's channels hold more cells: with 10 um mouths the 29-row bank left
+5,688 router violations beside the tag column's foot and top. Every bank
 pin is taken from the first revision's floorplan, the north ones lowered by d,
 because the pin placer gives other places in a shorter die. Global placement
 keeps the same headroom over the utilization as in the first revision (a target
 density of 0.66 at 56%, against 0.62 at 53%). The top's outline follows from
 the bank's abstract, and its pins are placed by the same rules, so the top
-needs no setting of its own. The measured strip is 25 rows (6.750 um), and the
-outlines are 75.870 x 213.030 um for the bank and 428.544 x 234.090 um for the
-top (run second_revision, the bank at commit fb5c560 and the top at f40e9fe).
+needs no setting of its own. The outlines are 75.870 x 211.950 um for the bank
+and 428.544 x 233.010 um for the top, and the bank's own utilization is 56.35%
+(run second_revision_strip, layouts of commit 1dc4753).
 ``scripts/compare_pins.py`` holds the final DEF of each level to the first
 revision's: signal pins on the west, east and south edges must be equal in
 layer, shape and place, and north ones equal but for the lower edge. Supply
@@ -926,10 +952,11 @@ bank cell area                         3,120 um2               4,705 um2 movable
 bank outline                           74 x 176 um             75.870 x 219.780 um
 bank utilization (own figure)          53%                     53.0%
 bank utilization (sign-off figure)     78%                     75.9%
-second revision strip depth d          17 rows, 4.59 um        25 rows, 6.750 um
-second revision bank utilization       56%                     55.8% (own figure, second_revision)
-second revision outlines               bank and top d lower    75.870 x 213.030 um and
-                                                               428.544 x 234.090 um
+second revision strip depth d          17 rows, 4.59 um        29 rows, 7.830 um
+second revision bank utilization       56%                     56.35% (own figure,
+                                                               second_revision_strip)
+second revision outlines               bank and top d lower    75.870 x 211.950 um and
+                                                               428.544 x 233.010 um
 top cells (own logic)                  15,000                  17,697 after synthesis
 top outline                            394 x 192 um            428.544 x 240.840 um
 bank clock insertion delay                                     297 ps at SS (register mean)
