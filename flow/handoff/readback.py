@@ -79,7 +79,10 @@ def lowest(*values):
 
 
 def show(value):
-    return "--" if value is None else f"{value:+.1f}"
+    if value is None:
+        return "--"
+    text = f"{value:+.1f}"
+    return "+0.0" if text == "-0.0" else text
 
 
 def main():
