@@ -8,7 +8,7 @@ revisions are delivered from one netlist. They differ only in the height of the 
 the place of the north pins.
 
 Figures name the run that gave them. The read-back figures come from run handoff_readback
-(runs/handoff_readback.rst, hand-off scripts of commit ``d989bac``); sign-off figures of the first
+(runs/handoff_readback.rst, hand-off scripts of commit ``09e0bc4``); sign-off figures of the first
 revision from run signoff_third (layouts of commit ``07e11e7``, rebuilt unchanged at ``fb5c560``)
 and of the second revision from run second_revision (bank at ``fb5c560``, top at ``f40e9fe``).
 These layouts are still being closed, so every timing, insertion and drop figure here will
@@ -28,7 +28,7 @@ file                    contents
 ``LEVEL.lef``           abstract: pins, supply pins and blockages over every layer the level uses
 ``LEVEL_C.lib``         timing view at corner C (SS, TT, FF), functional mode
 ``LEVEL.v``             final netlist
-``LEVEL_C.spef``        parasitics at corner C
+``LEVEL_C.spef``        parasitics at corner C, from the level's sign-off run
 ``LEVEL_M_C.sdc``       constraints of mode M (func, shift) at corner C
 ``pins.txt``            every signal pin with edge, layer, place, size and its move in the second
                         revision
@@ -38,8 +38,10 @@ file                    contents
 The corners are the kit's SS, TT and FF libraries. A timing view is written with one corner
 loaded, from the functional constraints without any driving cell, so that no driver delay is
 counted into its arcs. The bank's views are those the top was closed with, and the hand-off
-check fails when they differ. The kit has one set of extraction rules, so the three SPEF files
-of a level hold the same extraction.
+check fails when they differ. The SPEF files are the parasitics that the level's sign-off run
+extracted from the same layout, and the top's timing views and the SDC are written on them.
+``make handoff`` stops when that run is missing or read another layout. The kit has one set of
+extraction rules, so the three SPEF files of a level are alike.
 
 The SRAMs have typical views only. They are timed with a 10% derate at every corner, so every
 figure on a path through a macro is an estimate. No port of the top reaches a macro without a
@@ -52,10 +54,10 @@ the SDC takes as a number for that corner, late for maxima and early for minima.
 propagate its clocks, since the views give the block's insertion as part of their arcs. The
 block's derates stay in the SDC, and constraints on its inner cells do not.
 
-Read back in a parent that holds only ``tcc_top``, the views reproduce the flat block's port
-slack within 3.3 ps at SS and FF in both revisions, and leave no endpoint unconstrained. Against
-the sign-off runs the gaps reach 11.9 ps, all of them from sign-off's own extraction of the
-layout (runs/handoff_readback.rst).
+Read back in a parent that holds only ``tcc_top``, the views give the port slack of the top's
+sign-off run within 4.1 ps at SS and FF in the first revision and within 1.6 ps in the second,
+against the 5 ps that ``make handoff-readback`` allows, and leave no endpoint unconstrained
+(runs/handoff_readback.rst).
 
 Pins
 ----
@@ -176,7 +178,5 @@ Open items
 
 The design is not signed off as a whole. Both revisions are SIGNOFF PASS at both levels, but the
 flat timing across the hierarchy misses the 30 ps boundary-skew target between the banks and the
-top on 14 of 32 items in the first revision and 10 in the second (``signoff/pending``). The
-read-back against sign-off misses the 5 ps agreement on six figures of the first revision and
-five of the second through the two extractions (runs/handoff_readback.rst). The shift mode has
-SDC files but no timing view of its own, and was not read back.
+top on 14 of 32 items in the first revision and 10 in the second (``signoff/pending``). The shift
+mode has SDC files but no timing view of its own, and was not read back.
