@@ -68,7 +68,7 @@ $(FIRST_BUILD)/$(1)/1_synth/$(1).v: FORCE
 endef
 
 # common layout scripts
-FLOW_COMMON := flow/common/setup.tcl flow/common/checks.tcl flow/common/scan.tcl
+FLOW_COMMON := flow/common/setup.tcl flow/common/checks.tcl flow/common/scan.tcl flow/common/balance.tcl
 
 # levels
 include flow/bank/bank.mk

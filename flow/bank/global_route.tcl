@@ -1,4 +1,5 @@
 source [file dirname [info script]]/../common/setup.tcl
+source [file dirname [info script]]/../common/balance.tcl
 source [flow_env FLOW_HOOKS]
 flow_stage_start
 set ::clock_tree_built 1
@@ -19,6 +20,14 @@ report_clock_skew -digits 1 > $out/skew_first.rpt
 global_route -start_incremental
 layout_balance_clock_tree [flow_env BANK_CLOCK_SLEW 45] [flow_env BANK_CLOCK_SKEW 30]
 detailed_placement
+
+# The registers at the data ports are timed against the top's registers on the other side, within
+# 30 ps at SS and FF, so their leaves are evened out at both corners as well.
+estimate_parasitics -global_routing
+set boundary [lmap pin [port_register_clock_pins] { get_full_name $pin }]
+balance_report "global_route: boundary registers before balance" $boundary $flow_corners
+puts "global_route: [balance_clock_leaves $boundary $flow_corners {estimate_parasitics -global_routing} [flow_env BANK_CLOCK_SLEW 45]] leaf changes balance the boundary registers"
+balance_report "global_route: boundary registers after balance" $boundary $flow_corners
 global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 report_clock_skew -digits 1 > $out/skew_balanced.rpt

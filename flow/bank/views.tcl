@@ -1,4 +1,5 @@
 source [file dirname [info script]]/../common/setup.tcl
+source [file dirname [info script]]/../common/balance.tcl
 flow_stage_start
 
 # one corner a session, so that each view keeps its own clock-to-output
@@ -31,34 +32,10 @@ proc arrival_line {label pins} {
     [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]
 }
 
-# data ports only: clock, reset, scan and test ports reach every register
-proc boundary_clock_pins {} {
-  set control {^(core_clk|core_rst_n|scan_en|test_mode|scan_in|scan_out)(\[|$)}
-  set inputs {}
-  foreach port [all_inputs] {
-    if {![regexp $control [get_full_name $port]]} { lappend inputs $port }
-  }
-  set outputs {}
-  foreach port [all_outputs] {
-    if {![regexp $control [get_full_name $port]]} { lappend outputs $port }
-  }
-  set cells [concat [get_fanout -from $inputs -endpoints_only -only_cells] [get_fanin -to $outputs -startpoints_only -only_cells]]
-  set pins {}
-  foreach name [lsort -unique [lmap cell $cells { get_full_name $cell }]] {
-    if {$name eq ""} continue
-    set cell [get_cells $name]
-    if {[get_property $cell is_clock_gate]} continue
-    foreach pin [get_pins -of_objects $cell] {
-      if {[get_property $pin is_register_clock]} { lappend pins $pin }
-    }
-  }
-  return $pins
-}
-
 set stream [open $flow_build/tcc_bank_$flow_corner.clock w]
 if {$spef ne "none"} {
   puts $stream [arrival_line registers [all_registers -clock_pins]]
-  puts $stream [arrival_line boundary [boundary_clock_pins]]
+  puts $stream [arrival_line boundary [port_register_clock_pins]]
 } else {
   puts $stream "registers ideal"
 }

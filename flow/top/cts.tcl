@@ -19,8 +19,12 @@ foreach inst [$block getInsts] {
     [$inst findITerm clk] disconnect
 }
 
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $clock_buffers -max_slew 55 -max_skew 25
+# The tree pads the top's registers to the banks' insertion, and the banks' trees are made of large
+# buffers on long wires, which slow down less from the fast to the slow corner (1.56 times for BUFx24)
+# than small ones (1.7 for BUFx4). Built of BUFx4 to BUFx12f, the top's registers came 40 ps later
+# than the banks' at SS with both level at FF; the top therefore takes large buffers as well.
+set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L -buf_list $clock_buffers -max_slew 55 -max_skew 25
 
 # a leaf net of core_clk with no clock gate between it and the port
 proc ungated_leaf {net} {
@@ -74,19 +78,30 @@ foreach macro $fifo_macros {
 global_connect
 detailed_placement
 
-# Constraints again with the tree in place, then the banks' clock pins delayed until the registers on
-# both sides of each bank's data pins see the clock together. Routing and the ECO's balance of the
-# routed tree moved the banks' registers at their data pins 38 to 46 ps later against the top's, so the aim is 38 ps early.
+# Constraints again with the tree in place, and the top's registers at the banks' data pins evened out
+# at both corners. The banks' clock pins are only delayed on the routed wires (eco.tcl): routing made
+# the top's registers 40 ps earlier at SS against the estimate here, so the banks are left early.
 top_read_constraints_after_tree
 estimate_parasitics -placement
-puts "cts: [top_delay_bank_clocks SS -38.0 {estimate_parasitics -placement}] delay buffers on the banks' clock pins"
+set boundary [top_boundary_registers]
+balance_report "cts: boundary registers before balance" $boundary $top_corners
+puts "cts: [balance_clock_leaves $boundary $top_corners {estimate_parasitics -placement} 55 0] leaf changes balance the boundary registers"
+balance_report "cts: boundary registers after balance" $boundary $top_corners
+foreach corner $top_corners {
+    dict for {bank offset} [top_bank_clock_offsets $corner boundary] {
+        puts [format "cts: %s %s boundary registers %+.1f ps from the top's" $corner $bank $offset]
+    }
+}
 
 # The tree reaches clock gates early where their gated branch is deep, and an enable then loses what
 # the gate's clock gains on the registers that launch it, up to 250 ps. A gate whose enable misses
 # setup after repair gets buffers on its clock pin, as much as the registers behind
-# the gate can give up on their own outgoing paths.
+# the gate can give up on their own outgoing paths. Gates of registers at a bank's data pins are
+# left alone, since their skew against the bank is bounded: their enables are repaired in the data path.
 proc delay_early_gates {step} {
     set block [ord::get_db_block]
+    set boundary [dict create]
+    foreach name [top_boundary_registers] { dict set boundary [file dirname $name] 1 }
     set delayed 0
     foreach inst [$block getInsts] {
         if {![string match ICG* [[$inst getMaster] getName]]} continue
@@ -94,11 +109,17 @@ proc delay_early_gates {step} {
         set enable_slack [get_property [get_pins $name/ENA] slack_max]
         if {$enable_slack >= 0} continue
         set room 1e9
+        set at_boundary 0
         foreach pin [get_fanout -from [get_pins $name/GCLK] -endpoints_only] {
             set register [get_full_name [get_property $pin instance]]
+            if {[dict exists $boundary $register]} { set at_boundary 1 }
             set gated [$block findInst $register]
             if {$gated eq "NULL" || ![string match SDF* [[$gated getMaster] getName]]} continue
             set room [expr {min($room, [get_property [get_pins $register/QN] slack_max])}]
+        }
+        if {$at_boundary} {
+            puts [format "cts: %s enable slack %.1f ps, gates boundary registers, left to data-path repair" $name $enable_slack]
+            continue
         }
         set wanted [expr {min(-$enable_slack + 10, $room - 20)}]
         set count [expr {int(ceil($wanted / $step))}]

@@ -30,6 +30,28 @@ eco_figures $reports/8_eco_before.txt
 layout_balance_routed_clock_tree 30 $rules $reports/8_eco_clock_drc.rpt
 eco_figures $reports/8_eco_clock.txt
 
+# Routing moved the top's registers at the banks' data pins apart again (40 ps at SS), so they are
+# evened out once more on the extracted wires, and the banks' clock pins then delayed until the
+# registers on both sides of each bank's data pins see the clock together at SS and FF. Swapped
+# leaf buffers keep their wires' parasitics, so one round is judged without a new extraction; the
+# new cells and nets are then routed.
+global_route -start_incremental
+set boundary [top_boundary_registers]
+balance_report "eco: boundary registers before balance" $boundary $top_corners
+puts "eco: [balance_clock_leaves $boundary $top_corners {} 55 1 1] leaf changes balance the boundary registers"
+balance_report "eco: boundary registers after balance" $boundary $top_corners
+set delays [top_delay_bank_clocks]
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $reports/8_eco_bank_clock_drc.rpt -verbose 1
+eco_figures $reports/8_eco_bank_clock.txt
+balance_report "eco: boundary registers routed" $boundary $top_corners
+foreach corner $top_corners {
+    dict for {bank offset} [top_bank_clock_offsets $corner boundary] {
+        puts [format "eco: %s %s boundary registers %+.1f ps from the top's, after %d delay cells" $corner $bank $offset $delays]
+    }
+}
+
 # the last setup, hold and limit misses, mended on extracted parasitics of the routed metal, with the
 # changed nets routed again and each round undone where it loses
 layout_repair_routed 3 5 3 $rules $reports/8_eco_route_drc.rpt

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/../common/setup.tcl
+source [file dirname [info script]]/../common/balance.tcl
 
 # the hardened bank: its abstract, and its timing view once one is written
 proc top_read_libraries {} {
@@ -115,31 +116,74 @@ proc top_bank_clock_offsets {corner {kind registers}} {
 }
 
 # The tree builder balances a bank's clock pin against the latest register in the bank's view, so the
-# bank's registers come early. Buffers in front of the pin bring the bank's registers at its data
-# ports to the given aim against the top's registers on the same paths, at the slow corner, to within
-# about half a buffer.
-proc top_delay_bank_clocks {corner aim estimate {most 8}} {
+# bank's registers come early. Delay cells in front of the pin bring the bank's registers at its data
+# ports to the top's registers on the same paths, at both corners together: each bank takes, one by
+# one, the cell that leaves it closest at the worse corner, by the cells' delays below. Returns the
+# number of cells.
+proc top_delay_bank_clocks {{most 8} {tolerance 3.0}} {
+    set offsets {}
+    foreach corner $::top_corners {
+        set offset [top_bank_clock_offsets $corner boundary]
+        if {$offset eq {}} { error "bank clocks: no boundary insertion in the bank's view" }
+        dict set offsets $corner $offset
+    }
     set added 0
-    for {set round 0} {$round < $most} {incr round} {
-        set offsets [top_bank_clock_offsets $corner boundary]
-        if {$offsets eq {}} {
-            puts "bank clocks: no boundary insertion in the bank's view, not delayed"
-            return 0
+    foreach bank {u_bank0 u_bank1 u_bank2 u_bank3} {
+        set line "bank clocks: $bank boundary registers"
+        set now 0.0
+        set shift {}
+        foreach corner $::top_corners {
+            set offset [dict get $offsets $corner $bank]
+            append line [format " %s %+.1f ps" $corner $offset]
+            set now [expr {max($now, abs($offset))}]
+            dict set shift $corner $offset
         }
-        set late {}
-        dict for {bank offset} $offsets {
-            puts [format "bank clocks: %s %s boundary registers %+.1f ps from the top's" $corner $bank $offset]
-            if {$offset < $aim - 12.0} { lappend late $bank }
+        set cells {}
+        while {$now > $tolerance && [llength $cells] < $most} {
+            set best ""
+            set best_left $now
+            foreach {cell delays} $::top_bank_delay_cells {
+                set left 0.0
+                foreach corner $::top_corners delay $delays {
+                    set left [expr {max($left, abs([dict get $shift $corner] + $delay))}]
+                }
+                if {$left < $best_left - 1.0} {
+                    set best $cell
+                    set best_left $left
+                }
+            }
+            if {$best eq ""} break
+            lappend cells $best
+            foreach corner $::top_corners delay [dict get $::top_bank_delay_cells $best] {
+                dict set shift $corner [expr {[dict get $shift $corner] + $delay}]
+            }
+            set now $best_left
         }
-        if {$late eq {}} break
-        foreach bank $late {
-            set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list $bank/core_clk] \
+        foreach cell $cells {
+            set buffer [insert_buffer -buffer_cell $cell -load_pins [list $bank/core_clk] \
                 -buffer_name ${bank}_clock_delay -net_name ${bank}_clock_delay]
             set_dont_touch [get_cells [get_full_name $buffer]]
             incr added
         }
-        detailed_placement
-        {*}$estimate
+        puts "$line from the top's, [llength $cells] delay cells: $cells"
     }
     return $added
 }
+
+# delay cells for the banks' clock pins, with about what each adds at SS and FF in front of the pin
+set top_bank_delay_cells {
+    BUFx12f_ASAP7_75t_SL {14 9}
+    BUFx12f_ASAP7_75t_L  {20 12}
+    BUFx4_ASAP7_75t_L    {35 21}
+    BUFx4_ASAP7_75t_R    {45 25}
+}
+
+# the top's registers at the data pins of every bank, clock gates aside
+proc top_boundary_registers {} {
+    set names {}
+    foreach bank {u_bank0 u_bank1 u_bank2 u_bank3} {
+        foreach pin [top_boundary_clock_pins $bank] { lappend names [get_full_name $pin] }
+    }
+    return [lsort -unique $names]
+}
+
