@@ -80,10 +80,25 @@ proc balance_cost {pins corners target} {
   list $cost $slew
 }
 
+# the slowest edge on the net that feeds a cell, which a larger cell loads more
+proc balance_input_slew {inst} {
+  set slew 0.0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] ne "INPUT" || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load getIoType] ne "INPUT"} continue
+      set pin [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+      set slew [expr {max($slew, [get_property $pin slew_max])}]
+    }
+  }
+  return $slew
+}
+
 # The target at each corner is the registers' median leaf mean. A leaf buffer is first swapped for a
 # neighbouring size or another Vt, which moves its registers by a few picoseconds either way and the
 # corners by different amounts; a leaf still short by more than a delay cell at every corner gets one
-# in front of its driver. Swaps that would slow the registers' edges past the slew limit are not taken.
+# in front of its driver. Swaps that would slow the registers' edges, or those of the net that feeds
+# the leaf, past the slew limit (or past what they had, where that was more) are not taken.
 # With keep, changed leaves are kept from later steps that even out the tree by skew alone; delay
 # cells always are.
 proc balance_clock_leaves {names corners estimate max_slew {keep 1} {rounds 4} {tolerance 2.0}} {
@@ -121,10 +136,13 @@ proc balance_clock_leaves {names corners estimate max_slew {keep 1} {rounds 4} {
       set best $master
       set best_cost $now
       if {[$leaf isDoNotTouch]} continue
+      lassign [balance_cost $pins $corners $target] cost slew_now
+      set slew_limit [expr {max($max_slew, $slew_now, [balance_input_slew $leaf])}]
       foreach candidate [balance_candidates $master] {
         if {[catch {replace_cell [get_cells [$leaf getName]] $candidate}]} break
         lassign [balance_cost $pins $corners $target] cost slew
-        if {$cost < $best_cost - 1.0 && $slew <= $max_slew} {
+        set slew [expr {max($slew, [balance_input_slew $leaf])}]
+        if {$cost < $best_cost - 1.0 && $slew <= $slew_limit} {
           set best $candidate
           set best_cost $cost
         }
@@ -157,6 +175,7 @@ proc balance_clock_leaves {names corners estimate max_slew {keep 1} {rounds 4} {
           foreach candidate $::balance_cells {
             replace_cell [get_cells $name] $candidate
             lassign [balance_cost $pins $corners $target] cost slew
+            set slew [expr {max($slew, [balance_input_slew [[ord::get_db_block] findInst $name]])}]
             if {$cost < $cell_cost && $slew <= $max_slew} {
               set cell_best $candidate
               set cell_cost $cost
@@ -181,10 +200,10 @@ proc balance_clock_leaves {names corners estimate max_slew {keep 1} {rounds 4} {
   return $changed
 }
 
-# the clock pins of the registers at a level's data ports: clock, reset, scan and test ports reach
-# every register and are left out
+# the clock pins of the registers at a level's data ports and its reset port, whose register stands
+# at the boundary too: clock, scan and test ports reach every register and are left out
 proc port_register_clock_pins {} {
-  set control {^(core_clk|core_rst_n|scan_en|test_mode|scan_in|scan_out)(\[|$)}
+  set control {^(core_clk|scan_en|test_mode|scan_in|scan_out)(\[|$)}
   set inputs {}
   foreach port [all_inputs] {
     if {![regexp $control [get_full_name $port]]} { lappend inputs $port }

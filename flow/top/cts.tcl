@@ -22,8 +22,9 @@ foreach inst [$block getInsts] {
 # The tree pads the top's registers to the banks' insertion, and the banks' trees are made of large
 # buffers on long wires, which slow down less from the fast to the slow corner (1.56 times for BUFx24)
 # than small ones (1.7 for BUFx4). Built of BUFx4 to BUFx12f, the top's registers came 40 ps later
-# than the banks' at SS with both level at FF; the top therefore takes large buffers as well.
-set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+# than the banks' at SS with both level at FF, and with BUFx8 added to the large sizes still 33 ps;
+# the top therefore takes the banks' large sizes alone.
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L -buf_list $clock_buffers -max_slew 55 -max_skew 25
 
 # a leaf net of core_clk with no clock gate between it and the port

@@ -67,9 +67,9 @@ proc top_bank_clock_mean {corner kind} {
     return $mean
 }
 
-# the top's registers across the data pins of one bank, clock gates aside
+# the top's registers across the data and reset pins of one bank, clock gates aside
 proc top_boundary_clock_pins {bank} {
-    set control {/(core_clk|core_rst_n|scan_en|test_mode|scan_in|scan_out)(\[|$)}
+    set control {/(core_clk|scan_en|test_mode|scan_in|scan_out)(\[|$)}
     set inputs {}
     set outputs {}
     foreach pin [get_pins $bank/*] {
@@ -170,12 +170,13 @@ proc top_delay_bank_clocks {{most 8} {tolerance 3.0}} {
     return $added
 }
 
-# delay cells for the banks' clock pins, with about what each adds at SS and FF in front of the pin
+# Delay cells for the banks' clock pins, with about what each adds at SS and FF in front of the pin.
+# Only strong cells: the bank's view counts its insertion from a sharp edge at the pin, and a BUFx4_R
+# there made a bank's registers 10 ps later in flat timing than the view said.
 set top_bank_delay_cells {
-    BUFx12f_ASAP7_75t_SL {14 9}
-    BUFx12f_ASAP7_75t_L  {20 12}
-    BUFx4_ASAP7_75t_L    {35 21}
-    BUFx4_ASAP7_75t_R    {45 25}
+    BUFx12f_ASAP7_75t_SL {15 10}
+    BUFx12f_ASAP7_75t_L  {21 13}
+    BUFx24_ASAP7_75t_L   {30 19}
 }
 
 # the top's registers at the data pins of every bank, clock gates aside
