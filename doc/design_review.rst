@@ -7,7 +7,8 @@ specification and the run that covers it. Rows R1 to R10 come from the first
 review of the plan and rows S1 to S3 from a second reading of it. Rows M1 to M5
 are the counterexamples of the protocol models that no earlier row holds
 (Sundsvall-TCC specification, Decisions from the protocol models). The models
-found the cases of R1, S1 and S2 as well.
+found the cases of R1, S1 and S2 as well. Rows C1 to C5 come from the closure of
+both revisions, after the first full sign-off.
 
 Testbench runs are named by their ``test`` plusarg, and all twelve pass on the
 current RTL. Layout runs are named by the title of their run record. The bank's
@@ -201,4 +202,58 @@ layout rows rest on its trial placement at ``DEPTH`` = 8 and are run again at
      - high
      - Operations issue only on one parity of cycle, set by a flop from reset.
      - ``test=pipeline``
+     - passes
+   * - C1
+     - Setup repair at the top's tree stage put delay buffers in front of the
+       clock gates of bank 2's export-arbiter slots, so those slot registers
+       stood about 24 ps after the other slots: useful skew taken on registers
+       at a partition boundary, against the skew target (+49.2 ps at SS in
+       signoff_third).
+     - high
+     - Gates whose registers sit at a bank's data pins take no delay for
+       setup, and their enables are repaired in the data path.
+     - flat timing of run boundary_skew
+     - passes
+   * - C2
+     - The top's registers at the banks' data pins sat on branches that the
+       tree builder balanced at one corner: the steering registers of the
+       time and walk fields at 485 to 490 ps and those of the key, latency
+       and bytes at 461 to 471 ps at SS, within 4 ps of each other at FF.
+     - medium
+     - The leaves of boundary registers are evened out at SS and FF together,
+       by size and Vt swaps and delay cells, at the top's tree stage and
+       again on the routed wires, and at the bank's global route.
+     - flat timing of run boundary_skew
+     - passes
+   * - C3
+     - The top's tree, built of BUFx4 to BUFx12f, padded its registers with
+       chains of small buffers that slow down 1.7 times from FF to SS, while
+       the banks' trees of large buffers slow down about 1.6 times. The
+       banks' registers came 1 to 8 ps before the top's at SS and 11 to 16
+       ps after them at FF, and a tree balanced on placement estimates moved
+       by 40 ps once routed.
+     - high
+     - The top's tree is built of the banks' large sizes, and the banks'
+       clock pins are delayed on the routed, extracted top with strong cells,
+       judged at both corners together.
+     - flat timing of run boundary_skew
+     - passes
+   * - C4
+     - The second revision's strip of 25 rows was sized from the floorplan's
+       estimate of the free area, and the bank reached only 55.8% against
+       56%. The floorplan check, at 2 points either way, passed it.
+     - medium
+     - The strip is sized from the first revision's measured cell and free
+       area with a margin for the second revision's own placement (29 rows),
+       and the check holds the window that the row grid leaves.
+     - run second_revision_strip, ``make bank-check-strip-broken``
+     - passes
+   * - C5
+     - Nothing proved that the second revision was built from the same
+       netlist and kept the first revision's ports and pins.
+     - medium
+     - Each second-revision sign-off configuration has a frozen table
+       against the first revision's final layout of the same level (ports,
+       pins and pin order, the north pins excepted).
+     - frozen item of the second revision's sign-off runs
      - passes

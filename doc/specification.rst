@@ -671,14 +671,27 @@ partition, and the macros' clock pins are on the register tree, with no separate
 macro tree. ``core_clk`` enters at the south edge of the top. The top's tree
 drives the banks' clock pins early by the banks' insertion delay, so that the
 registers on both sides of a bank boundary see the clock within 30 ps of each
-other in flat timing. The tree builder balances a bank's pin against the latest
-register that the bank's timing view gives. Each bank view therefore comes with
+other in flat timing, at SS and at FF. The tree builder balances a bank's pin
+against the latest register that the bank's timing view gives, and it balances
+its branches at one corner only. A branch's delay grows from FF to SS by a
+factor that depends on its cells: about 1.56 for large buffers on long wires
+(BUFx24) and 1.7 for small ones (BUFx4). The bank's tree is made of large
+buffers, so the top's tree, which pads the top's registers to the banks'
+insertion, is built of the same large sizes (BUFx12f, BUFx16f and BUFx24), and
+the two sides of a boundary then keep their distance at both corners.
+
+The registers at the data ports of each level are evened out at SS and FF
+together: each leaf buffer that clocks them is swapped for a neighbouring size
+or Vt, or gets a delay cell in front of it, until the leaf's mean arrival is
+closest to the median at the worse corner. The bank does this on its global
+routes, the top at its tree stage and again on its routed and extracted wires,
+where routing had spread them by up to 40 ps at SS. Each bank view comes with
 the mean clock arrival of all its registers and of the registers at its data
-ports, and the top's tree stage puts buffers in front of a bank's clock pin
-until the bank's port registers come 38 ps before the top's registers on the
-same paths at the SS corner on placement estimates, since routing moves the
-banks later against the top. The flat timing of the routed levels holds the
-two sides of each boundary to 30 ps (measured figures below).
+ports, and on the routed top each bank's clock pin then gets strong delay cells
+(BUFx12f or BUFx24, which keep the sharp edge that the view assumes) until its
+port registers meet the top's registers on the same paths as closely as the
+two corners allow together. The clock gates of registers at a bank's data pins
+take no delay for setup: their enables are repaired in the data path.
 
 Inside the bank, M1 to M4 are closed over the tag column and M5 runs north and
 south only, so a clock net cannot cross the column. Every clock net with sinks

@@ -1,0 +1,71 @@
+Boundary skew across the bank partitions
+========================================
+
+Run signoff_third left the flat timing of the first revision 14 of 32 boundary-skew items over
+30 ps (-29.7 to +49.2 ps at SS, -35.3 to +33.4 ps at FF), and run second_revision 10 of 32. Each
+attempt below changed the clock structure at a cause that the clock arrivals showed. The
+arrivals of every register on either side of a bank's data pins, and the skew of every
+register-to-register path through them, were read in flat sessions by
+``scripts/diagnostics/boundary_clocks.tcl`` (func mode). That script loads the design as the
+flat timing check does and gave the check's own figures on the signoff_third layouts; it judges
+nothing. Figures below are capture less launch arrival, late, in ps.
+
+Causes
+------
+
+The arrivals of signoff_third, grouped by the clock gate or leaf that drives each register:
+
+==========================================  ===============  ===============
+registers                                   SS               FF
+==========================================  ===============  ===============
+top, ungated (time, residence, credits)     465 to 494       272 to 286
+top, ingress steering gate (key, bytes)     461 to 471       276 to 280
+top, walk steering gate                     488              279 to 280
+top, export-arbiter slots, 12 gates         458 to 527       274 to 311
+banks, registers at the data pins           459 to 492       289 to 310
+==========================================  ===============  ===============
+
+- The two slot gates of bank 2 that setup repair had delayed by a BUFx2_R each put their
+  registers 24 ps after the other slots (+49.2 ps).
+- The tree builder balances at one corner, and the stage delays of a clock path grow from FF to
+  SS by 1.4 to 1.6 times for large buffers on long wires and by 1.7 to 1.9 for small buffers and
+  the RVT clock gates. The top's ungated branches were padded with chains of five BUFx4 to BUFx8
+  and came 20 ps after the gated ones at SS, level at FF.
+- The banks' own trees are large buffers on long wires, and the top's tree of BUFx4 to BUFx12f
+  pads the top's registers to them with small buffers: their ratios were 1.64 and 1.76, so a
+  boundary level at one corner is 20 ps apart at the other.
+- In the second revision the bank's export registers spread over 31 ps at SS (417 to 448), where
+  the first revision's spread over 15, and the top's tree came 60 ps shorter: the bank's tree was
+  built anew in the shorter die, and every miss was a bank output into the arbiter's slots.
+
+Attempts
+--------
+
+==========  ====================================================================  ===============  ===============
+run         change                                                                SS               FF
+==========  ====================================================================  ===============  ===============
+baseline    signoff_third                                                         -29.7 to +49.2   -35.3 to +33.4
+a1          no setup delay on boundary clock gates; boundary leaves evened out    -65.4 to +64.6   -15.1 to +23.4
+            at both corners (top tree stage, bank global route); bank pins
+            delayed at SS alone, 38 ps early, as before
+a2          top tree of BUFx12f to BUFx24; bank pins judged at both corners on    -70.8 to +61.0   -33.2 to +34.4
+            placement estimates
+a3          top tree of BUFx8 to BUFx24; bank pins delayed on the routed,         -29.4 to +32.0   -18.0 to +19.2
+            extracted top in the ECO stage
+a4          boundary leaves evened out again on the routed wires                  -25.6 to +19.4   -11.5 to +18.9
+e           leaf swaps held to the slew limit on the net that feeds the leaf;     -25.3 to +31.6   -20.3 to +18.3
+            top tree of BUFx12f to BUFx24 again; bank pin cells BUFx12f and
+            BUFx24 only
+==========  ====================================================================  ===============  ===============
+
+a1 mended the slots and the groups, but with the small-buffer top tree the banks came 40 ps early
+at SS and level at FF. a2 took the banks' sizes for the top, and the difference between the
+corners fell to about 6 ps, but the placement estimate of that tree was 40 ps slower than the
+routed tree, so the bank pins, delayed on the estimate, came 38 ps late. From a3 on the bank
+pins are delayed in the ECO stage on extracted wires. a3 still missed by 2 ps, since routing
+spread the top's boundary leaves over 40 ps at SS; a4 evened them out on the routed wires and
+met 30 ps in func mode, but a BUFx4_R in front of a bank's pin made that bank 10 ps later than
+its view said, and a mixed tree (BUFx8 to BUFx24) left 33 ps between the corners. Run e went back
+to the banks' large sizes and strong pin cells, and met every data item; the one miss, +31.6 ps
+at SS in u_bank3, was the reset stage, whose registers (bank_rst_n_q at the top, rst_n in the
+bank) the balance had left out with the control ports.
