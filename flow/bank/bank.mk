@@ -49,8 +49,9 @@ $(BANK_DIR)/settings/place.txt: FORCE
 # 1 synthesis, in the second revision the first revision's netlist
 ifeq ($(REVISION),2)
 $(eval $(call first_revision_netlist,tcc_bank))
-# the strip is sized from the first revision's placement, brought up to date there first
-$(FIRST_BUILD)/tcc_bank/5_3_place.def: FORCE
+# the strip is sized from the first revision's placement and the pins come from its floorplan, both
+# brought up to date there first
+$(FIRST_BUILD)/tcc_bank/5_3_place.def $(FIRST_BUILD)/tcc_bank/2_floorplan.def: FORCE
 	$(MAKE) --no-print-directory REVISION=1 $@
 else
 $(BANK_SYNTH): $(call hashes,$(BANK_RTL) $(BANK_SDC) tools/synth.tcl) $(BANK_DIR)/settings/synth.txt

@@ -252,7 +252,8 @@ signoff-scripts-selftest:
 	if [ -n "$$failed" ]; then echo "signoff-scripts-selftest: FAIL$$failed"; exit 1; fi; echo "signoff-scripts-selftest: every script failed on its bad input"
 
 # make signoff: both levels to GDS, the sign-off command on each, then the
-# scripts above. Only SIGNOFF PASS counts for a level, since an open run still
+# scripts above. The second revision's pin comparison and frozen items read the
+# first revision's final layouts, which are built first. Only SIGNOFF PASS counts for a level, since an open run still
 # exits 0.
 SO_BANK_FINAL ?= $(BANK_DIR)/synth.v $(BANK_DIR)/final.def $(BANK_DIR)/final.v $(BANK_DIR)/final.spef $(BANK_DIR)/final.gds \
   $(BANK_DIR)/tcc_bank.lef $(foreach corner,SS TT FF,$(BANK_DIR)/tcc_bank_$(corner).lib)
@@ -262,6 +263,7 @@ SO_TOP_FINAL ?= $(TOP_DIR)/synth.v $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP
 SO_FAILED := $(SO_DIR)/signoff.failed
 signoff:
 	@mkdir -p $(SO_DIR) && rm -f $(SO_FAILED) && touch $(SO_FAILED)
+	$(if $(filter 2,$(REVISION)),$(MAKE) --no-print-directory REVISION=1 bank top-final)
 	$(MAKE) $(SO_BANK_FINAL)
 	$(MAKE) $(SO_TOP_FINAL)
 	for run in tcc_bank:$(SO_BANK_RUN) tcc_top:$(SO_TOP_RUN); do \
