@@ -51,8 +51,8 @@ ifeq ($(REVISION),2)
 $(eval $(call first_revision_netlist,tcc_bank))
 # the strip is sized from the first revision's placement and the pins come from its floorplan, both
 # brought up to date there first
-$(FIRST_BUILD)/tcc_bank/5_3_place.def $(FIRST_BUILD)/tcc_bank/2_floorplan.def: FORCE
-	$(MAKE) --no-print-directory REVISION=1 $@
+$(FIRST_BUILD)/tcc_bank/5_3_place.def $(FIRST_BUILD)/tcc_bank/2_floorplan.def &: FORCE
+	$(MAKE) --no-print-directory REVISION=1 $(FIRST_BUILD)/tcc_bank/5_3_place.def
 else
 $(BANK_SYNTH): $(call hashes,$(BANK_RTL) $(BANK_SDC) tools/synth.tcl) $(BANK_DIR)/settings/synth.txt
 	@rm -rf $(BANK_DIR)/1_synth
