@@ -10,9 +10,10 @@ the place of the north pins.
 Figures name the run that gave them. The read-back figures come from run handoff_readback
 (runs/handoff_readback.rst, hand-off scripts of commit ``09e0bc4``); sign-off figures of the first
 revision from run signoff_third (layouts of commit ``07e11e7``, rebuilt unchanged at ``fb5c560``)
-and of the second revision from run second_revision (bank at ``fb5c560``, top at ``f40e9fe``).
-These layouts are still being closed, so every timing, insertion and drop figure here will
-change with the final layouts and must be taken again from their runs.
+and of the second revision from run second_revision (bank at ``fb5c560``, top at ``f40e9fe``),
+unless a figure names run signoff_fourth, the first revision's signed-off layouts of commit
+``c44a768`` (second revision at ``3058a1e``). The views must be written again from the final
+layouts of the revision that is taken (``make handoff``).
 
 Views
 -----
@@ -75,8 +76,8 @@ south  M5     84     ``core_clk``, ``core_rst_n``, ``scan_en``, ``test_mode``, `
                      ``scan_out``
 =====  =====  =====  ============================================================================
 
-The outline is 428.544 x 240.840 um in the first revision and 428.544 x 234.090 um in the
-second. In the second revision every north pin is 6.750 um lower, with its x, layer and shape
+The outline is 428.544 x 240.840 um in the first revision and 428.544 x 233.010 um in the
+second (run signoff_fourth). In the second revision every north pin is 7.830 um lower, with its x, layer and shape
 unchanged, so the order along the edge is kept. Every west, east and south pin stays exactly in
 place (``scripts/compare_pins.py``, run handoff_readback, 628 pins). ``pins.txt`` gives each
 pin's lower left corner and size.
@@ -87,14 +88,17 @@ Clocks
 =============  =====  ========  ==========================================================
 clock          edge   period    insertion to the registers' mean (SS, TT, FF)
 =============  =====  ========  ==========================================================
-``core_clk``   south  943 ps    451, 335, 270 ps (first revision); 396, 293, 235 ps (second)
+``core_clk``   south  943 ps    411, 316, 262 ps (first revision, signoff_fourth)
 ``apb_clk``    north  10 ns     58, 42, 33 ps (first revision); 57, 42, 33 ps (second)
 =============  =====  ========  ==========================================================
 
 The insertion is sign-off's mean arrival at the rising-edge registers with the port driven by
-``BUFx4_ASAP7_75t_L``. The two clocks are asynchronous. The registers on port paths lie within
-33.8 ps of the mean in the first revision and 27.4 ps in the second, against the specification's
-5% of the period (47.2 ps), at the worst corner.
+``BUFx4_ASAP7_75t_L``; ``apb_clk``'s figures and the second revision's ``core_clk`` figures
+(396, 293, 235 ps) come from the earlier runs named above. The two clocks are asynchronous. The
+registers on port paths lie within 16.1 ps of the mean in the first revision (signoff_fourth),
+against the specification's 5% of the period (47.2 ps), at the worst corner. Across each bank
+boundary the registers on both sides lie within 20.8 ps of each other at SS and 18.3 ps at FF in
+the first revision (signoff_fourth, flat timing).
 
 Port budgets
 ------------
@@ -152,7 +156,7 @@ where the pattern keeps its place against the banks' middle.
 
 The specification's 3% static drop a rail is shared as 2.0% for the top (bumps to the bank pins
 and the top's cells) and 1.0% inside a bank. Inside the block the drop was 2.08% for both levels together in the
-first revision (bank 0.32%, top 1.78% on ``VDD`` and 1.74% on ``VSS``, run signoff_third), and
+first revision (bank 0.30%, top 1.78% on ``VDD`` and 1.74% on ``VSS``, run signoff_fourth), and
 0.25% + 1.87% on ``VDD`` and 0.39% + 1.79% on ``VSS`` in the second (run second_revision), so the parent's bumps and package have the rest
 of the 3%. These figures assume the macro powers of the specification: 3 mW for each 256x128,
 2 mW for each 256x64 and 6 mW for the 256x256, which is 16 mW a bank and 9 mW in the top.
@@ -168,7 +172,7 @@ Revisions
 ---------
 
 Both revisions hold the same netlists, ports, constraints, budgets, clocks and chains. The second
-revision removes a 6.750 um strip along the north side of each bank and of the top, so the
+revision removes a 7.830 um strip (29 rows) along the north side of each bank and of the top, so the
 outline is that much lower, every north pin moves down by it, and the bump pattern is written
 again for the new grid. Insertion delays, port slack and drop differ between the two layouts as
 the tables above give.
@@ -176,7 +180,8 @@ the tables above give.
 Open items
 ----------
 
-The design is not signed off as a whole. Both revisions are SIGNOFF PASS at both levels, but the
-flat timing across the hierarchy misses the 30 ps boundary-skew target between the banks and the
-top on 14 of 32 items in the first revision and 10 in the second (``signoff/pending``). The shift
-mode has SDC files but no timing view of its own, and was not read back.
+The first revision is signed off as a whole (run signoff_fourth): both levels are SIGNOFF PASS
+and the flat timing across the hierarchy meets the 30 ps boundary-skew target. The second
+revision is not: its flat timing misses that target on 16 of 32 items, the banks' outputs into
+the top's export registers reaching -56.5 ps at SS (``signoff/pending``). The shift mode has SDC
+files but no timing view of its own, and was not read back.

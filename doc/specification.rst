@@ -972,12 +972,15 @@ second revision outlines               bank and top d lower    75.870 x 211.950 
                                                                428.544 x 233.010 um
 top cells (own logic)                  15,000                  17,697 after synthesis
 top outline                            394 x 192 um            428.544 x 240.840 um
-bank clock insertion delay                                     297 ps at SS (register mean)
-registers across a bank boundary       within 30 ps            -29.7 to +49.2 ps at SS, 14 of 32
-                                                               items over 30 ps (flat timing)
+bank clock insertion delay                                     304 ps at SS (register mean,
+                                                               signoff_fourth)
+registers across a bank boundary       within 30 ps            -20.8 to +17.3 ps at SS, -18.3 to
+                                                               +13.0 ps at FF (flat timing,
+                                                               signoff_fourth); second revision
+                                                               16 of 32 items over 30 ps
 channel stages of each bus             1 (RTL)                 1
 scan chain lengths                                             bank 971 or 972, top core 947, APB 138
-SLVT share, bank and top               at most 25%             5.9% and 15.0%
+SLVT share, bank and top               at most 25%             5.8% and 14.1% (signoff_fourth)
 =====================================  ======================  ======================================
 
 Decisions from the protocol models

@@ -64,6 +64,15 @@ run                                     date        stage reached          WNS p
 `second_revision`_ tcc_top grid moved   2026-12-25  sign-off               +18.6     0          +9.2 FF   0         0     6,096
 `handoff_readback`_ first revision      2026-12-25  hand-off read-back     --        --         --        --        --    --
 `handoff_readback`_ second revision     2026-12-25  hand-off read-back     --        --         --        --        --    --
+`second_revision_strip`_ 29 rows        2026-12-25  ECO, both levels       +25.5     0          +8.2 FF   0         0     --
+`boundary_skew`_ a1                     2026-12-25  ECO, top level         +15.6     0          +3.7 FF   --        0     --
+`boundary_skew`_ a2                     2026-12-25  ECO, top level         --        --         --        --        0     --
+`boundary_skew`_ a3                     2026-12-25  ECO, top level         +5.7      0          +7.8 FF   --        0     --
+`boundary_skew`_ a4                     2026-12-25  ECO, top level         +7.0      0          +4.6 FF   --        0     --
+`boundary_skew`_ e                      2026-12-25  flat timing            +3.4      0          +4.3 FF   --        0     --
+`signoff_fourth`_ tcc_bank              2026-12-25  sign-off               +20.4     0          +4.1 FF   0         0     5,099
+`signoff_fourth`_ tcc_top               2026-12-25  sign-off               +33.8     0          +5.2 FF   0         0     --
+`signoff_fourth`_ second revision       2026-12-25  flat, own scripts      +9.1      0          +4.6 FF   0         --    --
 ======================================  ==========  =====================  ========  =========  ========  ========  ====  ========
 
 DRC is not counted before detailed routing, and from routing on it is the router checker's marker
@@ -104,3 +113,7 @@ marked FF. The top's rows rest on a stand-in or on the placed bank's abstract an
 .. _signoff_third: signoff_third.rst
 .. _second_revision: second_revision.rst
 .. _handoff_readback: handoff_readback.rst
+
+.. _second_revision_strip: second_revision_strip.rst
+.. _boundary_skew: boundary_skew.rst
+.. _signoff_fourth: signoff_fourth.rst

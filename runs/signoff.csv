@@ -1,18 +1,18 @@
 name,figure,value
 tcc_bank,bench_export_cycles_per_record,1.9995
 tcc_bank,bench_update_mups,1060.4
-tcc_bank,cell_area_um2,5081.65
+tcc_bank,cell_area_um2,5099.41
 tcc_bank,core_area_um2,16040.8
 tcc_bank,die_area_um2,16674.7
 tcc_bank,excepted_endpoints,0
 tcc_bank,exceptions,4
-tcc_bank,hold_slack_ns,0.004864
+tcc_bank,hold_slack_ns,0.004096
 tcc_bank,period_ns,0.943
-tcc_bank,power_mw,37.1005
-tcc_bank,setup_slack_ns,0.045303
+tcc_bank,power_mw,37.1238
+tcc_bank,setup_slack_ns,0.020398
 tcc_bank,synth_cells,23632
 tcc_bank,timed_endpoints,33220
-tcc_bank,wire_length_um,299859
+tcc_bank,wire_length_um,304266
 tcc_bank-rev2,bench_export_cycles_per_record,1.9995
 tcc_bank-rev2,bench_update_mups,1060.4
 tcc_bank-rev2,cell_area_um2,5113.89
@@ -29,19 +29,19 @@ tcc_bank-rev2,timed_endpoints,33220
 tcc_bank-rev2,wire_length_um,297070
 tcc_top,bench_export_cycles_per_record,1.9995
 tcc_top,bench_update_mups,1060.4
-tcc_top,cell_area_um2,6245.15
+tcc_top,cell_area_um2,6374.13
 tcc_top,core_area_um2,101769
 tcc_top,die_area_um2,103211
 tcc_top,excepted_endpoints,612
 tcc_top,exceptions,10
-tcc_top,hold_slack_ns,0.006267
+tcc_top,hold_slack_ns,0.005236
 tcc_top,max_delays_ns,0.943
 tcc_top,period_ns,0.943
-tcc_top,power_mw,170.515
-tcc_top,setup_slack_ns,0.020804
-tcc_top,synth_cells,17697
+tcc_top,power_mw,171.28
+tcc_top,setup_slack_ns,0.033789
+tcc_top,synth_cells,17712
 tcc_top,timed_endpoints,30664
-tcc_top,wire_length_um,645312
+tcc_top,wire_length_um,636375
 tcc_top-rev2,bench_export_cycles_per_record,1.9995
 tcc_top-rev2,bench_update_mups,1060.4
 tcc_top-rev2,cell_area_um2,6095.75
