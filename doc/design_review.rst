@@ -213,7 +213,7 @@ layout rows rest on its trial placement at ``DEPTH`` = 8 and are run again at
      - Gates whose registers sit at a bank's data pins take no delay for
        setup, and their enables are repaired in the data path.
      - flat timing of run boundary_skew
-     - passes
+     - passes in the first revision; the second revision is open (signoff/pending)
    * - C2
      - The top's registers at the banks' data pins sat on branches that the
        tree builder balanced at one corner: the steering registers of the
@@ -224,7 +224,7 @@ layout rows rest on its trial placement at ``DEPTH`` = 8 and are run again at
        by size and Vt swaps and delay cells, at the top's tree stage and
        again on the routed wires, and at the bank's global route.
      - flat timing of run boundary_skew
-     - passes
+     - passes in the first revision; the second revision is open (signoff/pending)
    * - C3
      - The top's tree, built of BUFx4 to BUFx12f, padded its registers with
        chains of small buffers that slow down 1.7 times from FF to SS, while
@@ -237,7 +237,7 @@ layout rows rest on its trial placement at ``DEPTH`` = 8 and are run again at
        clock pins are delayed on the routed, extracted top with strong cells,
        judged at both corners together.
      - flat timing of run boundary_skew
-     - passes
+     - passes in the first revision; the second revision is open (signoff/pending)
    * - C4
      - The second revision's strip of 25 rows was sized from the floorplan's
        estimate of the free area, and the bank reached only 55.8% against

@@ -1244,15 +1244,15 @@ The cases were run at commit ``59dbcea`` by ``make mutant-proofs``,
 ``make mutant-bounded``, ``make mutant-proofs-broken`` and
 ``make mutant-differences``.
 
-=======================  ========  =========================  =====================================
-case                     level     proof                      outcome
-=======================  ========  =========================  =====================================
-``inq_head_load``        tcc_bank  k-induction, depth 2       equal
-``drain_request_top``    tcc_top   bounded, 40 cycles         equal in every cycle checked
-``inq_head_load_broken`` tcc_bank  k-induction, depth 6       differs, head register in cycle 4
-``drain_request_bank``   tcc_bank  bounded, 16 cycles         differs, walk queue count in cycle 4
-``clear_room_bank``      tcc_bank  bounded, 20 cycles         differs, operation issue in cycle 11
-=======================  ========  =========================  =====================================
+========================  ========  =========================  =====================================
+case                      level     proof                      outcome
+========================  ========  =========================  =====================================
+``inq_head_load``         tcc_bank  k-induction, depth 2       equal
+``drain_request_top``     tcc_top   bounded, 40 cycles         equal in every cycle checked
+``inq_head_load_broken``  tcc_bank  k-induction, depth 6       differs, head register in cycle 4
+``drain_request_bank``    tcc_bank  bounded, 16 cycles         differs, walk queue count in cycle 4
+``clear_room_bank``       tcc_bank  bounded, 20 cycles         differs, operation issue in cycle 11
+========================  ========  =========================  =====================================
 
 A proof of depth 2 holds in every cycle, because its induction step starts from
 any state that satisfies the assertions. The bounded proof of the top holds the
