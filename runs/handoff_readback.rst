@@ -145,6 +145,32 @@ arrival for maxima and its early arrival for minima. The parent must also propag
 with ideal clocks the router's timer subtracted the view's clock-tree insertion from the capture
 edge and put the update link 260 ps short.
 
+Signed-off layouts of the first revision
+----------------------------------------
+
+``make handoff`` and ``make handoff-readback`` were run again on the first revision's layouts of
+commit ``c44a768`` with the sign-off runs of signoff_fourth, on the working build. The views check
+passed (597 bank and 628 top ports alike in the LEF and the three Liberty views), and every port
+group read back within 1.8 ps of sign-off, with no unconstrained endpoint:
+
+======  ======  ==============  ===============  ==========  =========  =============  ==============  =========  ========
+corner  group   setup sign-off  setup read-back  setup flat  setup gap  hold sign-off  hold read-back  hold flat  hold gap
+======  ======  ==============  ===============  ==========  =========  =============  ==============  =========  ========
+SS      update  +51.3           +50.6            +51.3       -0.7       +115.4         +114.9          +115.4     -0.5
+SS      time    +58.6           +57.9            +58.6       -0.7       +105.5         +106.7          +105.5     +1.2
+SS      export  +43.8           +44.1            +43.8       -1.0       +70.7          +69.9           +70.7      -0.8
+SS      apb     +4791.4         +4791.4          +4791.4     -0.6       +43.8          +43.1           +43.8      -0.7
+SS      scan    +150.2          +149.5           +150.2      -0.7       +70.6          +70.3           +70.6      -0.3
+FF      update  +250.2          +248.7           +250.2      -1.5       +38.8          +38.2           +38.8      -0.6
+FF      time    +237.5          +237.4           +237.5      -0.1       +48.7          +50.5           +48.7      +1.8
+FF      export  +218.4          +218.6           +218.4      -0.7       +28.4          +28.0           +28.4      -0.4
+FF      apb     +5263.4         +5263.4          +5263.4     -0.4       +13.2          +12.9           +13.2      -0.3
+FF      scan    +359.1          +359.3           +359.1      -0.6       +22.0          +21.8           +22.0      -0.2
+======  ======  ==============  ===============  ==========  =========  =============  ==============  =========  ========
+
+The second revision's views were not written again from its layouts of commit ``3058a1e`` in
+this pass.
+
 Not checked
 -----------
 

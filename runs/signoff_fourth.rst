@@ -62,13 +62,41 @@ input of one leaf buffer in the bank behind a clock gate's root, where the same 
 100.8 ps or less in signoff_third; the constraints set no limit there, the registers' own clock
 pins stay at 34.2 ps (TT), and this is listed as a weakness, not a miss.
 
+The ten worst hold paths of the flat design at FF in the functional mode (core_clk; the same
+layouts, one flat session, ``report_checks -path_delay min -group_path_count 10``), all of them
+scan inputs inside the banks:
+
+::
+
+   Endpoint                                                       Required  Actual  Slack
+   u_bank0/u_preagg.g_entry[9].counts_q[38]$_DFF_P_/SI            279.0     283.3    4.3
+   u_bank2/u_preagg.g_entry[9].counts_q[38]$_DFF_P_/SI            272.9     277.2    4.3
+   u_bank3/u_preagg.g_entry[9].counts_q[38]$_DFF_P_/SI            273.3     277.6    4.3
+   u_bank1/u_preagg.g_entry[9].counts_q[38]$_DFF_P_/SI            278.1     282.5    4.3
+   u_bank3/u_expq.g_slot[0].slot_q[18]$_DFF_P_/SI                 272.7     277.8    5.1
+   u_bank2/u_expq.g_slot[0].slot_q[18]$_DFF_P_/SI                 272.2     277.3    5.1
+   u_bank0/u_expq.g_slot[0].slot_q[18]$_DFF_P_/SI                 278.3     283.4    5.1
+   u_bank1/u_expq.g_slot[0].slot_q[18]$_DFF_P_/SI                 277.5     282.6    5.1
+   u_bank1/u_expq.g_slot[0].slot_q[8]$_DFF_P_/SI                  276.2     282.2    6.1
+   u_bank3/u_expq.g_slot[0].slot_q[8]$_DFF_P_/SI                  271.3     277.4    6.1
+
+The worst hold path of ``apb_clk`` has 13.6 ps.
+
 Second revision
 ---------------
 
-The second revision's bank strip is 29 rows (run second_revision_strip). Its sign-off runs and
-the project's scripts on the layouts of commit 3058a1e are recorded in
-``runs/signoff.csv`` as ``tcc_bank-rev2`` and ``tcc_top-rev2`` where they finished in this pass.
-The scripts gave:
+The second revision's bank strip is 29 rows (run second_revision_strip). Its levels were built
+on the working build from commit 3058a1e and signed off with ``--record`` (``tcc_bank-rev2`` and
+``tcc_top-rev2`` in ``runs/signoff.csv``). The bank passed, its frozen table against the first
+revision's final bank included:
+
+::
+
+   PASS  frozen       4 of 4 items passed, 105 s
+   SIGNOFF PASS tcc_bank-rev2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+with setup +41.2 ps at SS, hold +0.8 ps at FF and +23.3 ps at SS, and 0.44% of static drop.
+The project's scripts gave:
 
 ::
 
