@@ -15,18 +15,18 @@ tcc_bank,timed_endpoints,33220
 tcc_bank,wire_length_um,304266
 tcc_bank-rev2,bench_export_cycles_per_record,1.9995
 tcc_bank-rev2,bench_update_mups,1060.4
-tcc_bank-rev2,cell_area_um2,5113.89
-tcc_bank-rev2,core_area_um2,15543.2
-tcc_bank-rev2,die_area_um2,16162.6
+tcc_bank-rev2,cell_area_um2,5107.32
+tcc_bank-rev2,core_area_um2,15463.6
+tcc_bank-rev2,die_area_um2,16080.6
 tcc_bank-rev2,excepted_endpoints,0
 tcc_bank-rev2,exceptions,4
-tcc_bank-rev2,hold_slack_ns,0.002389
+tcc_bank-rev2,hold_slack_ns,0.000815
 tcc_bank-rev2,period_ns,0.943
-tcc_bank-rev2,power_mw,37.0369
-tcc_bank-rev2,setup_slack_ns,0.042923
+tcc_bank-rev2,power_mw,37.1249
+tcc_bank-rev2,setup_slack_ns,0.041161
 tcc_bank-rev2,synth_cells,23632
 tcc_bank-rev2,timed_endpoints,33220
-tcc_bank-rev2,wire_length_um,297070
+tcc_bank-rev2,wire_length_um,312590
 tcc_top,bench_export_cycles_per_record,1.9995
 tcc_top,bench_update_mups,1060.4
 tcc_top,cell_area_um2,6374.13

@@ -68,6 +68,7 @@ commit `3058a1e` in the working build (run signoff_fourth).
 | bank utilization (own definition) | 56% | 56.35% |
 | kept pins | west, east and south in place, north moved with the edge | 597 bank and 628 top signal pins, all as required (`scripts/compare_pins.py`) |
 | same netlist | frozen against the first revision | ports, pins and pin order kept (the north pins excepted), run second_revision_strip |
+| bank sign-off | SIGNOFF PASS | SIGNOFF PASS, frozen table included; setup +41.2 ps SS, hold +0.8 ps FF, drop 0.44% |
 | flat setup SS, hold FF | slack at least 0 | +9.1 ps, +4.6 ps |
 | registers across a bank boundary, flat | within 30 ps | 16 of 32 items over: -56.5 to +30.4 ps SS, -32.3 to +12.6 ps FF |
 
