@@ -48,11 +48,7 @@ proc top_read_constraints_after_tree {} {
 
 # the late clock arrival of a pin at one corner
 proc top_late_arrival {pin corner} {
-    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
-    if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-        error "no core_clk arrival at [get_full_name $pin]"
-    }
-    return $late
+    balance_arrival $pin $corner
 }
 
 # A bank's .clock file: the mean late arrival of its registers ("registers") or of its registers
