@@ -73,6 +73,7 @@ run                                     date        stage reached          WNS p
 `signoff_fourth`_ tcc_bank              2026-12-25  sign-off               +20.4     0          +4.1 FF   0         0     5,099
 `signoff_fourth`_ tcc_top               2026-12-25  sign-off               +33.8     0          +5.2 FF   0         0     --
 `signoff_fourth`_ tcc_bank-rev2         2026-12-25  sign-off               +41.2     0          +0.8 FF   0         0     --
+`signoff_fourth`_ tcc_top-rev2          2026-12-25  sign-off               +7.2      0          +1.2 FF   0         0     --
 `signoff_fourth`_ second revision       2026-12-25  flat, own scripts      +9.1      0          +4.6 FF   0         --    --
 ======================================  ==========  =====================  ========  =========  ========  ========  ====  ========
 

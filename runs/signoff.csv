@@ -44,16 +44,16 @@ tcc_top,timed_endpoints,30664
 tcc_top,wire_length_um,636375
 tcc_top-rev2,bench_export_cycles_per_record,1.9995
 tcc_top-rev2,bench_update_mups,1060.4
-tcc_top-rev2,cell_area_um2,6095.75
-tcc_top-rev2,core_area_um2,98891.2
-tcc_top-rev2,die_area_um2,100318
+tcc_top-rev2,cell_area_um2,6629.99
+tcc_top-rev2,core_area_um2,98430.7
+tcc_top-rev2,die_area_um2,99855
 tcc_top-rev2,excepted_endpoints,612
 tcc_top-rev2,exceptions,10
-tcc_top-rev2,hold_slack_ns,0.009206
+tcc_top-rev2,hold_slack_ns,0.001241
 tcc_top-rev2,max_delays_ns,0.943
 tcc_top-rev2,period_ns,0.943
-tcc_top-rev2,power_mw,170.045
-tcc_top-rev2,setup_slack_ns,0.018594
-tcc_top-rev2,synth_cells,17697
+tcc_top-rev2,power_mw,171.204
+tcc_top-rev2,setup_slack_ns,0.007243
+tcc_top-rev2,synth_cells,17712
 tcc_top-rev2,timed_endpoints,30664
-tcc_top-rev2,wire_length_um,630763
+tcc_top-rev2,wire_length_um,649130

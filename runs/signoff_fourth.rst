@@ -96,7 +96,15 @@ revision's final bank included:
    SIGNOFF PASS tcc_bank-rev2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 with setup +41.2 ps at SS, hold +0.8 ps at FF and +23.3 ps at SS, and 0.44% of static drop.
-The project's scripts gave:
+The top passed too, its frozen table against the first revision's final top included:
+
+::
+
+   PASS  frozen       4 of 4 items passed, 217 s
+   SIGNOFF PASS tcc_top-rev2: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+with setup +7.2 ps at SS, hold +1.2 ps at FF and +25.1 ps at SS, and 1.86% of static drop. The
+project's scripts gave:
 
 ::
 
@@ -105,6 +113,9 @@ The project's scripts gave:
    xprop: PASS no control output unknown after reset
    check_floorplan: ok   utilization: 56.35% of 8441.2 um2, from 56.00% to 56.76% (target 56%)
    flat_check: FAIL timing: setup and hold 0 sessions, boundary skew 16 items
+   compare_pins: 597 signal pins (255 north, 342 south) and 2 supply pins, north edge 7830 database units lower
+   compare_pins: 628 signal pins (259 east, 131 north, 84 south, 154 west) and 2 supply pins, north edge 7830 database units lower
+   ir_levels: both levels together within 3.0% on every rail (VDD 0.28% + 1.86%, VSS 0.44% + 1.77%)
 
 Flat setup is +9.1 ps at SS and hold +4.6 ps at FF, but 8 of 16 items in each mode miss the
 boundary-skew target: the bank's outputs into the top's export registers at SS (-45.4 to

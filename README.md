@@ -18,8 +18,8 @@ block in [doc/integration.rst](doc/integration.rst).
 signoff_fourth, layouts of commit `c44a768`) and every sign-off script of the project passes on
 the same layouts, flat timing with the 30 ps boundary-skew target included. **The second
 revision is not signed off**: its flat timing misses the boundary-skew target on 16 of 32 items,
-which stands in [signoff/pending](signoff/pending) with its cause, and its sign-off runs are
-given below as far as they were made. The RTL is frozen.
+which stands in [signoff/pending](signoff/pending) with its cause, and both of its levels are
+SIGNOFF PASS (run signoff_fourth, layouts of commit `3058a1e`). The RTL is frozen.
 
 ## Targets and results
 
@@ -68,7 +68,8 @@ commit `3058a1e` in the working build (run signoff_fourth).
 | bank utilization (own definition) | 56% | 56.35% |
 | kept pins | west, east and south in place, north moved with the edge | 597 bank and 628 top signal pins, all as required (`scripts/compare_pins.py`) |
 | same netlist | frozen against the first revision | ports, pins and pin order kept (the north pins excepted), run second_revision_strip |
-| bank sign-off | SIGNOFF PASS | SIGNOFF PASS, frozen table included; setup +41.2 ps SS, hold +0.8 ps FF, drop 0.44% |
+| level sign-off | SIGNOFF PASS | both levels, frozen tables included; bank setup +41.2 ps SS, hold +0.8 ps FF; top setup +7.2 ps SS, hold +1.2 ps FF |
+| static IR drop | 3% together | VDD 0.28% + 1.86%, VSS 0.44% + 1.77% |
 | flat setup SS, hold FF | slack at least 0 | +9.1 ps, +4.6 ps |
 | registers across a bank boundary, flat | within 30 ps | 16 of 32 items over: -56.5 to +30.4 ps SS, -32.3 to +12.6 ps FF |
 
@@ -91,8 +92,6 @@ Open:
 - the second revision's flat boundary skew, 16 of 32 items over 30 ps (-56.5 ps worst, bank
   outputs into the top's export registers), which stands in [signoff/pending](signoff/pending)
   with its cause; the second revision is therefore not signed off;
-- the second revision's level sign-off runs of this pass, whose lines stand in
-  runs/signoff_fourth.rst only as far as they finished;
 - `make signoff` and `make REVISION=2 signoff` were not both completed from one clean checkout
   in this pass: the first revision's clean-checkout run rebuilt identical layouts and passed
   every check of the bank but the record of its moved figures, and was stopped; `signoff run
