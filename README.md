@@ -18,7 +18,7 @@ block in [doc/integration.rst](doc/integration.rst).
 signoff_fourth, layouts of commit `c44a768`) and every sign-off script of the project passes on
 the same layouts, flat timing with the 30 ps boundary-skew target included. **The second
 revision is not signed off**: its flat timing misses the boundary-skew target on 16 of 32 items,
-which stands in [signoff/pending](signoff/pending) with its cause, and both of its levels are
+which stands in [signoff/pending](signoff/pending) with its cause, although both of its levels are
 SIGNOFF PASS (run signoff_fourth, layouts of commit `3058a1e`). The RTL is frozen.
 
 ## Targets and results
