@@ -78,8 +78,8 @@ tool-versions:
 	@$(call tool_versions)
 
 # every landing: the sign-off groups that need no layout at each level, the
-# bank through global placement with its checks and proof, and the early
-# sign-off of each level
+# testbench's runs with its checkers in the design, the bank through global
+# placement with its checks and proof, and the early sign-off of each level
 CI_SIGNOFF_GROUPS ?= lock,design,bench,coverage,mutants
 CI_LEVELS := $(basename $(filter-out %.limits.toml %.bumps.toml %.common.toml,$(notdir $(wildcard signoff/*.toml))))
 .PHONY: ci ci-signoff
@@ -88,7 +88,7 @@ ci-signoff:
 	  echo "signoff $$level: $(CI_SIGNOFF_GROUPS)"; \
 	  signoff run signoff/$$level.toml --only $(CI_SIGNOFF_GROUPS) || exit 1; \
 	done
-ci: ci-signoff ci-bank bank-early ci-top-early
+ci: ci-signoff bench-checks ci-bank bank-early ci-top-early
 
 # the top is synthesized with the bank as a black box, since the bank's views
 # come from its routed layout, which continuous integration does not build
@@ -99,4 +99,5 @@ ci-top-early:
 -include flow/top/top.mk
 -include scripts/signoff/signoff.mk
 -include tests/mutants/mutants.mk
+-include tests/bench/bench.mk
 -include flow/handoff/handoff.mk
