@@ -699,6 +699,18 @@ in both channels beside the column gives the sinks of the far channel to a
 buffer at that channel's mouth, so that the tree builder balances each net on a
 length that the router can keep.
 
+Every pin on a clock path of either level is held to a transition of 100 ps at
+every corner and in both modes (``set_max_transition -clock_path``). A slow edge
+makes a stage's delay move with the corner and with on-chip variation, which
+the boundary skew cannot afford. The limit is about a tenth of the functional
+period (94 ps), rounded up, and twice the 45 ps to which the bank's tree builder
+drives its own nets, so that a channel-mouth buffer or a net round the tag
+column's end may carry a longer wire. The flow repairs clock nets to four fifths
+of the limit on global routes or placement, which leaves room for the detours
+of detailed routing, and again on the extracted wires of the routed level, by
+a larger driver or, where the wire itself is too long, a buffer halfway to the
+far loads.
+
 ``apb_clk`` enters at the north edge and clocks only ``tcc_regs`` and its
 synchronizers in the east strip. The two clocks are asynchronous in both
 modes.
@@ -1167,9 +1179,13 @@ by their case in ``tests/mutants/cases.py``.
        is low, so no drain ever waits beside one. At the bank's own ports a
        clear operation can meet a waiting drain, and it then issues later
        (``clear_room_bank``), so only the top can be proved equal.
-     - none. It stands as a survivor: no run can show it, and no proof of the
-       top was made, because clear operations run for 512 cycles after each
-       core reset, beyond the depth that a bounded proof of the top reaches.
+     - none. It stands as a survivor, with its precondition checked: the
+       checker ``clear_beside_waiting_drain`` fails every testbench run in
+       which a clear operation meets a drain that waits for export room
+       (``make bench-checks``, broken case ``make bench-checks-broken``, see
+       Checks inside the design). No proof of the top was made, because clear
+       operations run for 512 cycles after each core reset, beyond the depth
+       that a bounded proof of the top reaches.
    * - A bank takes the operation code left in the walk queue's next slot as a
        drain-buffer request while the queue is empty (bank survivor 5,
        ``tcc_bank.sv`` line 117).
@@ -1272,10 +1288,45 @@ the head register. Its proof fails, and ``make mutant-proofs`` with
    mutant-proof inq_head_load_broken (tcc_bank): DIFFERENT, counterexample of the base case, first failed assertion head step 4
 
 Two survivors have no proof and no killing test. The clear operation's room
-test in ``u_bank0`` (top survivor 18) acts only during the store clear, which a
-bounded proof of the top cannot reach, and the early completion of the
+test in ``u_bank0`` (top survivor 18) could act only during the store clear,
+which a bounded proof of the top cannot reach. The claim that no drain waits
+beside a clear operation there is checked instead, in every testbench run, by
+the checker ``clear_beside_waiting_drain`` below. The early completion of the
 drain-buffer operation (bank survivor 94) changes the cycles of a flush's
 records, which are free.
+
+Checks inside the design
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's design check refuses a testbench that reaches inside the design, so
+checkers on internal signals are not part of the sign-off bench. They are
+bound in by ``make bench-checks``, which runs the testbench in the simulator
+once for each run that ``design.json`` lists, at the core clock period given
+there, with the files of ``BENCH_CHECKERS`` added. It fails unless every run
+exits without an error and ends in ``BENCH PASS``. Continuous integration runs
+it on every landing.
+
+==============================  ===================  =============================================
+checker                         bound into           fails at a rising edge of ``clk`` with
+==============================  ===================  =============================================
+``clear_beside_waiting_drain``  every ``tcc_rmw``    ``rst_n`` high after a reset, ``issue_slot``,
+                                                     ``walk_fits``, ``walk_need`` = 0 (a clear
+                                                     operation), ``starved`` low, ``drain_valid``
+                                                     and ``drain_fits`` low
+==============================  ===================  =============================================
+
+The condition of ``clear_beside_waiting_drain`` is exactly the one in which the
+issue logic of ``tcc_rmw`` takes the clear operation ahead of a drain that
+waits for export room, which is the only case that top survivor 18 changes. It
+lives in ``tb/tcc_rmw_checks.sv``. ``make bench-checks-broken`` adds
+``tests/bench/tcc_rmw_clear_room_broken.sv``, which shows a drain without
+export room to ``u_bank0``'s issue logic for the first issue slot of the store
+clear after the first core reset of the ``workload`` run. The target passes
+only when that run fails with the checker's message::
+
+   ERROR: tb/tcc_rmw_checks.sv:30: tcc_tb.dut.u_bank0.u_rmw.u_checks.clear_beside_waiting_drain: a clear operation is offered while a drain waits for export room
+
+The runs are recorded in run top_survivor_18.
 
 RTL freeze
 ----------

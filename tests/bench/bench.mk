@@ -14,7 +14,7 @@ bench_files = mkdir -p $(dir $(1)) && \
   { printf '%s\n' $(BENCH_MODELS); $(call bench_design,design["files"] + design["bench"]["files"]); printf '%s\n' $(BENCH_CHECKERS) $(2); } > $(1)
 
 # $(call bench_log,DIR): log of the run whose plusargs are in $$args
-bench_log = $(1)/$$(printf '%s' "$$args" | tr -c 'A-Za-z0-9=' '_').log
+bench_log = $(1)/$$(printf '%s' "$$args" | sed 's/^+//' | tr -c 'A-Za-z0-9=' '_').log
 
 .PHONY: bench-checks bench-checks-broken
 
