@@ -27,3 +27,9 @@ proc layout_repair_routed {rounds setup_margin hold_margin rules {drc_report ""}
 proc layout_write_gds {layer_map cell_gds empty_pattern output} {
   write_gds -tech $layer_map -cells $cell_gds -allow_empty $empty_pattern $output
 }
+
+# Repair keeps the netlist's logic: sizes, buffers and clones only, no rebuilt cones, swapped pins or
+# copied registers, so that two layouts of one netlist compare equal register by register.
+proc layout_keep_logic {} {
+  set_opt_config -keep_logic 1 -copy_registers off
+}
