@@ -12,6 +12,11 @@ set bank_period [expr {$bank_mode eq "shift" ? 10000.0 : 943.0}]
 create_clock -name core_clk -period $bank_period [get_ports core_clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
+# Ideal clocks carry no edge to hold: the limit applies once the tree is built, and before it
+# the placer would read it against the unbuffered clock net.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_max_transition -clock_path 100 [get_clocks core_clk]
+}
 
 # on-chip variation
 set_timing_derate -early 0.95

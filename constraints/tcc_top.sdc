@@ -18,6 +18,13 @@ set_clock_uncertainty -hold 8 [get_clocks core_clk]
 set_clock_uncertainty -setup 300 [get_clocks apb_clk]
 set_clock_uncertainty -hold 8 [get_clocks apb_clk]
 
+# A slow clock edge makes a stage's delay move with corner and variation, which
+# the boundary skew cannot afford: every clock-path pin is held to 100 ps once the trees are
+# built. Before that the placer would read the limit against the unbuffered clock nets.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_max_transition -clock_path 100 [all_clocks]
+}
+
 # The flow sets SCAN_FREE to leave scan_en and test_mode untied, so that shift paths get hold repair.
 set scan_free [expr {[info exists ::env(SCAN_FREE)] && $::env(SCAN_FREE)}]
 

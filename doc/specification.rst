@@ -699,6 +699,18 @@ in both channels beside the column gives the sinks of the far channel to a
 buffer at that channel's mouth, so that the tree builder balances each net on a
 length that the router can keep.
 
+Every pin on a clock path of either level is held to a transition of 100 ps at
+every corner and in both modes (``set_max_transition -clock_path``). A slow edge
+makes a stage's delay move with the corner and with on-chip variation, which
+the boundary skew cannot afford. The limit is about a tenth of the functional
+period (94 ps), rounded up, and twice the 45 ps to which the bank's tree builder
+drives its own nets, so that a channel-mouth buffer or a net round the tag
+column's end may carry a longer wire. The flow repairs clock nets to four fifths
+of the limit on global routes or placement, which leaves room for the detours
+of detailed routing, and again on the extracted wires of the routed level, by
+a larger driver or, where the wire itself is too long, a buffer halfway to the
+far loads.
+
 ``apb_clk`` enters at the north edge and clocks only ``tcc_regs`` and its
 synchronizers in the east strip. The two clocks are asynchronous in both
 modes.

@@ -1,10 +1,12 @@
 source [file dirname [info script]]/../common/setup.tcl
+source [file dirname [info script]]/../common/balance.tcl
 source [flow_env FLOW_HOOKS]
 flow_stage_start
 set ::clock_tree_built 1
 flow_load 10_fill
 set_propagated_clock [all_clocks]
 set_dont_use $flow_dont_use
+if {[flow_env FLOW_REVISION 1] == 2} { layout_keep_logic }
 set_extraction_rules_file $flow_platform/rcx_patterns.rules
 read_spef $flow_build/10_fill.spef
 set out $flow_build/11_eco
@@ -42,6 +44,34 @@ if {$setup_missed || $hold_missed || $rules_missed} {
   read_spef $spef
 }
 slack_summary after
+
+# clock edges over the constraints' limit on the extracted wires: drivers made larger or far loads
+# split off, and the changed nets routed again
+set clock_limit [clock_slew_limit]
+set clock_over 0
+foreach net [clock_nets] { if {[clock_net_slew $net] > $clock_limit} { incr clock_over } }
+puts "eco: $clock_over clock nets over the $clock_limit ps clock slew limit"
+if {$clock_over} {
+  remove_fillers
+  global_route -start_incremental
+  repair_clock_slew [expr {0.95 * $clock_limit}] eco 1
+  detailed_placement
+  global_route -end_incremental -allow_congestion
+  detailed_route -output_drc $out/clock_slew_drc.rpt -verbose 1
+  set fillers {}
+  foreach vt {R L SL} { lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }
+  filler_placement $fillers
+  global_connect
+  check_placement -verbose
+  extract_parasitics
+  set spef $out/eco_clock.spef
+  write_spef $spef
+  read_spef $spef
+  slack_summary "after clock slew"
+}
+set clock_worst 0.0
+foreach net [clock_nets] { set clock_worst [expr {max($clock_worst, [clock_net_slew $net])}] }
+puts [format "eco: worst clock slew %.1f ps, limit %s ps" $clock_worst $clock_limit]
 set rules_missed [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts "eco: after, $rules_missed slew and capacitance violations"
 

@@ -6,6 +6,8 @@ set ::clock_tree_built 1
 flow_load 7_cts
 set_propagated_clock [all_clocks]
 set_dont_use $flow_dont_use
+# the second revision lays out the first revision's final netlist, whose logic repair keeps
+if {[flow_env FLOW_REVISION 1] == 2} { layout_keep_logic }
 set out $flow_build/8_global_route
 file mkdir $out
 file delete -force $out/congestion_first.rpt $out/congestion.rpt
@@ -15,9 +17,14 @@ global_route -allow_congestion -congestion_report_file $out/congestion_first.rpt
 
 # The routed clock wires move the branches behind the clock gates apart:
 # even the tree out on them before any data path is repaired.
+# Clock edges are held to nine tenths of the constraints' limit here, which leaves room for the
+# detours of detailed routing (a net round the tag column's end reached 181 ps routed).
 estimate_parasitics -global_routing
 report_clock_skew -digits 1 > $out/skew_first.rpt
 global_route -start_incremental
+repair_clock_slew [expr {0.9 * [clock_slew_limit]}] global_route
+detailed_placement
+estimate_parasitics -global_routing
 layout_balance_clock_tree [flow_env BANK_CLOCK_SLEW 45] [flow_env BANK_CLOCK_SKEW 30]
 detailed_placement
 
@@ -48,6 +55,11 @@ global_route -start_incremental
 repair_timing -setup -setup_margin [flow_env BANK_SETUP_MARGIN 10]
 repair_timing -hold -hold_margin 0
 detailed_placement
+
+# The report of an incremental route repeats the markers of an earlier route that a later one
+# cleared, so they are dropped before the last route.
+set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+if {$markers ne "NULL"} { odb::dbMarkerCategory_destroy $markers }
 global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion.rpt
 check_placement -verbose
 

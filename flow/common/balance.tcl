@@ -100,8 +100,9 @@ proc balance_input_slew {inst} {
 # in front of its driver. Swaps that would slow the registers' edges, or those of the net that feeds
 # the leaf, past the slew limit (or past what they had, where that was more) are not taken.
 # With keep, changed leaves are kept from later steps that even out the tree by skew alone; delay
-# cells always are.
-proc balance_clock_leaves {names corners estimate max_slew {keep 1} {rounds 4} {tolerance 2.0}} {
+# cells always are. A shift (corner -> ps) moves the target later than the median, to bring the
+# registers to a later partner across the boundary.
+proc balance_clock_leaves {names corners estimate max_slew {keep 1} {rounds 4} {tolerance 2.0} {shift {}}} {
   set block [ord::get_db_block]
   set changed 0
   for {set round 0} {$round < $rounds} {incr round} {
@@ -114,7 +115,8 @@ proc balance_clock_leaves {names corners estimate max_slew {keep 1} {rounds 4} {
         foreach pin $pins { lappend values [dict get $means $corner] }
       }
       set values [lsort -real $values]
-      dict set target $corner [lindex $values [expr {([llength $values] - 1) / 2}]]
+      set offset [expr {[dict exists $shift $corner] ? [dict get $shift $corner] : 0.0}]
+      dict set target $corner [expr {[lindex $values [expr {([llength $values] - 1) / 2}]] + $offset}]
     }
     set swaps 0
     set inserts 0
@@ -223,4 +225,128 @@ proc port_register_clock_pins {} {
     }
   }
   return $pins
+}
+
+# Clock nets whose slowest edge at a load passes the limit. A buffer driving such a net is made
+# larger in its own Vt. With split, where the largest is still too slow, the wire itself is too
+# long: the loads over the limit go to a copy of the buffer at their centroid, on the same parent
+# net, so that they keep their depth in the tree, and behind any other driver (a clock gate) they
+# get a buffer halfway. Split on the global routes of the bank, it moved the port registers apart
+# by 30 ps and hold repair ran out of buffers, so the flow splits only the last few nets on the
+# routed levels.
+proc clock_net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  }
+  return $loads
+}
+
+proc clock_net_slew {net} {
+  set slew 0.0
+  foreach pin [clock_net_loads $net] { set slew [expr {max($slew, [get_property $pin slew_max])}] }
+  return $slew
+}
+
+proc clock_nets {} {
+  set nets {}
+  foreach net [sta::find_all_clk_nets] {
+    if {[catch {$net getName} name]} { set name [get_full_name $net] }
+    set found [[ord::get_db_block] findNet $name]
+    if {$found ne "NULL"} { lappend nets $found }
+  }
+  return $nets
+}
+
+# the clock-path slew limit that the constraints set
+proc clock_slew_limit {} {
+  set stream [open [flow_env FLOW_SDC]]
+  set text [read $stream]
+  close $stream
+  if {![regexp {set_max_transition -clock_path ([0-9.]+)} $text -> limit]} {
+    error "clock slew: [flow_env FLOW_SDC] sets no clock-path transition limit"
+  }
+  return $limit
+}
+
+proc inst_center {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc repair_clock_slew {limit label {split 0} {passes 2}} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set sizes {4f 6f 8 12f 16f 24}
+  set resized 0
+  set copied 0
+  set inserted 0
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    set changed 0
+    foreach net [clock_nets] {
+      set slew [clock_net_slew $net]
+      if {$slew <= $limit} continue
+      set before $slew
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      set kept [$inst isDoNotTouch]
+      set buffer [regexp {^BUFx([0-9]+f?)_ASAP7_75t_(R|L|SL)$} $master -> size vt]
+      if {$buffer} {
+        if {$kept} { unset_dont_touch [get_cells [$inst getName]] }
+        foreach larger [lrange $sizes [expr {[lsearch $sizes $size] + 1}] end] {
+          replace_cell [get_cells [$inst getName]] BUFx${larger}_ASAP7_75t_$vt
+          incr resized
+          set slew [clock_net_slew $net]
+          if {$slew <= $limit} break
+        }
+        if {$kept} { set_dont_touch [get_cells [$inst getName]] }
+      }
+      if {$split && $slew > $limit} {
+        set far {}
+        set x 0
+        set y 0
+        foreach iterm [$net getITerms] {
+          if {[$iterm getIoType] ne "INPUT"} continue
+          set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+          if {[get_property $pin slew_max] <= $limit} continue
+          lappend far $iterm
+          lassign [inst_center [$iterm getInst]] load_x load_y
+          incr x $load_x
+          incr y $load_y
+        }
+        set x [expr {$x / [llength $far]}]
+        set y [expr {$y / [llength $far]}]
+        if {$buffer} {
+          set copy [odb::dbInst_create $block [$inst getMaster] clock_slew_[incr copied]_[$inst getName]]
+          set copy_net [odb::dbNet_create $block clock_slew_[set copied]_[$net getName]]
+          $copy_net setSigType CLOCK
+          [$copy findITerm A] connect [[$inst findITerm A] getNet]
+          [$copy findITerm Y] connect $copy_net
+          foreach iterm $far {
+            $iterm disconnect
+            $iterm connect $copy_net
+          }
+          $copy setLocation $x $y
+          $copy setPlacementStatus PLACED
+        } else {
+          lassign [inst_center $inst] driver_x driver_y
+          set location [list [expr {($driver_x + $x) / 2.0 / $dbu}] [expr {($driver_y + $y) / 2.0 / $dbu}]]
+          set pins [lmap iterm $far { format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
+          insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $pins -location $location \
+            -buffer_name clock_slew -net_name clock_slew
+          incr inserted
+        }
+        set slew [clock_net_slew $net]
+      }
+      puts [format "%s: clock net %s from %.1f to %.1f ps at its loads" $label [$net getName] $before $slew]
+      incr changed
+    }
+    if {!$changed} break
+    global_connect
+  }
+  puts "$label: $resized clock drivers resized, $copied copied and $inserted buffers inserted for the $limit ps clock slew limit"
+  return [expr {$resized + $copied + $inserted}]
 }

@@ -84,6 +84,11 @@ detailed_placement
 # the top's registers 40 ps earlier at SS against the estimate here, so the banks are left early.
 top_read_constraints_after_tree
 estimate_parasitics -placement
+
+# clock edges held to nine tenths of the constraints' limit, for routing's detours
+repair_clock_slew [expr {0.9 * [clock_slew_limit]}] cts
+detailed_placement
+estimate_parasitics -placement
 set boundary [top_boundary_registers]
 balance_report "cts: boundary registers before balance" $boundary $top_corners
 puts "cts: [balance_clock_leaves $boundary $top_corners {estimate_parasitics -placement} 55 0] leaf changes balance the boundary registers"

@@ -131,7 +131,7 @@ def check_slew(sessions, sdcs):
     limit = clock_path_limit(sdcs)
     misses = 0
     if limit is None:
-        print(f"no set_max_transition -clock_path in {' '.join(sdcs)}: the clock-pin slew has no limit to hold here")
+        fail(f"no set_max_transition -clock_path in {' '.join(sdcs)}: the clock slew has no limit to hold")
     for session in sessions:
         if session["clocks"] != "propagated":
             print(f"{session['name']:12} clocks ideal, slew not measured")
@@ -141,10 +141,10 @@ def check_slew(sessions, sdcs):
         if not found or int(found[1]) == 0:
             fail(f"{session['path']} has no clock slew line")
         slew = float(found[2])
-        verdict = "measured" if limit is None else ("ok" if slew <= limit else "MISS")
+        verdict = "ok" if slew <= limit else "MISS"
         if verdict == "MISS":
             misses += 1
-        print(f"{session['name']:12} {found[1]} clock tree pins, worst {slew:.1f} ps at {found[3]} {verdict}")
+        print(f"{session['name']:12} {found[1]} clock tree pins, worst {slew:.1f} ps at {found[3]}, limit {limit:g} ps {verdict}")
     return misses
 
 
