@@ -36,9 +36,15 @@ eco_figures $reports/8_eco_clock.txt
 # leaf buffers keep their wires' parasitics, so one round is judged without a new extraction; the
 # new cells and nets are then routed.
 global_route -start_incremental
+repair_clock_slew [expr {0.95 * [clock_slew_limit]}] eco
 set boundary [top_boundary_registers]
 balance_report "eco: boundary registers before balance" $boundary $top_corners
-puts "eco: [balance_clock_leaves $boundary $top_corners {} 55 1 1] leaf changes balance the boundary registers"
+
+# A bank whose port registers come after the top's cannot be met by delay at its clock pin, so the
+# top's registers at the banks' data pins are first moved later by the latest bank's lead.
+set lateness [top_bank_lateness]
+puts "eco: latest bank's port registers after the top's by [join [lmap {corner value} $lateness { format "%s %.1f ps" $corner $value }] ", "]"
+puts "eco: [balance_clock_leaves $boundary $top_corners {} 55 1 1 2.0 $lateness] leaf changes balance the boundary registers"
 balance_report "eco: boundary registers after balance" $boundary $top_corners
 set delays [top_delay_bank_clocks]
 detailed_placement

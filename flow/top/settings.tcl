@@ -1,5 +1,6 @@
 source [file dirname [info script]]/../common/setup.tcl
 source [file dirname [info script]]/../common/balance.tcl
+source [flow_env FLOW_HOOKS]
 
 # the hardened bank: its abstract, and its timing view once one is written
 proc top_read_libraries {} {
@@ -9,11 +10,14 @@ proc top_read_libraries {} {
     if {$view ne "none"} { read_liberty $view }
 }
 
+# Both revisions lay out one netlist, so repair keeps its logic: the frozen table of the second
+# revision compares them register by register.
 proc top_load {name} {
     top_read_libraries
     read_db $::flow_build/$name.odb
     flow_read_constraints
     set_dont_use $::flow_dont_use
+    layout_keep_logic
 }
 
 # From the clock tree on, setup and hold are repaired at the slow and the fast corner together,
@@ -37,6 +41,7 @@ proc top_load_corners {name} {
     flow_read_constraints
     set_dont_use $::flow_dont_use
     set_routing_layers -signal $::flow_min_layer-$::flow_max_layer
+    layout_keep_logic
 }
 
 # The constraints again once the tree stands: port budgets then count from the mean clock arrival.
@@ -164,6 +169,18 @@ proc top_delay_bank_clocks {{most 8} {tolerance 3.0}} {
         puts "$line from the top's, [llength $cells] delay cells: $cells"
     }
     return $added
+}
+
+# How much later than the top's the latest bank's port registers come at each corner (0 where every
+# bank is early), which delay at a bank's clock pin cannot take back.
+proc top_bank_lateness {} {
+    set lateness {}
+    foreach corner $::top_corners {
+        set offsets [top_bank_clock_offsets $corner boundary]
+        if {$offsets eq {}} { error "bank clocks: no boundary insertion in the bank's view" }
+        dict set lateness $corner [expr {max(0.0, [tcl::mathfunc::max {*}[dict values $offsets]])}]
+    }
+    return $lateness
 }
 
 # Delay cells for the banks' clock pins, with about what each adds at SS and FF in front of the pin.

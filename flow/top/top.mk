@@ -74,7 +74,7 @@ $(TOP_DIR)/synth.v: $(TOP_SYNTH)
 	cp $< $@
 
 # 2 floorplan, 3 power grid, 4 scan swap, 5 placement
-top_stage_inputs = $(call hashes,$(TOP_SDC) $(FLOW_COMMON) flow/top/settings.tcl flow/top/$(1).tcl $(top_bank_lef) $(top_bank_view) $(2)) \
+top_stage_inputs = $(call hashes,$(TOP_SDC) $(FLOW_COMMON) $(LAYOUT_HOOKS) flow/top/settings.tcl flow/top/$(1).tcl $(top_bank_lef) $(top_bank_view) $(2)) \
   $(TOP_DIR)/settings/layout.txt
 
 $(TOP_DIR)/2_floorplan.def: $(call top_stage_inputs,floorplan,$(TOP_SYNTH))
