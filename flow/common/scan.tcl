@@ -113,25 +113,145 @@ proc scan_stitch {chains scan_in scan_out {avoid_last {}} {instances {}} {first_
     if {[scan_matches [[lindex $order $end] getName] $avoid_last]} { error "scan_stitch: chain $chain has only synchronizer flops" }
     set order [concat [lreplace $order $end $end] [list [lindex $order $end]]]
 
-    # scan input port to the first flop, each flop to the next, the last to the scan output port
-    set port [expr {$first_port + $chain}]
-    set in_port [$block findBTerm "${scan_in}\[$port\]"]
-    set out_port [$block findBTerm "${scan_out}\[$port\]"]
-    if {$in_port eq "NULL" || $out_port eq "NULL"} { error "scan_stitch: no port for chain $chain" }
-    set previous [$in_port getNet]
-    if {$previous eq "NULL"} {
-      set previous [odb::dbNet_create $block "${scan_in}\[$port\]"]
-      $in_port connect $previous
-    }
-    foreach inst $order {
-      [$inst findITerm SI] connect $previous
-      set previous [scan_output_net $inst]
-    }
-    scan_drive_port $out_port $previous
+    scan_connect_chain $order $scan_in $scan_out [expr {$first_port + $chain}]
     lappend lengths [llength $order]
   }
   puts "scan_stitch: $count flops in $chains chains of [join $lengths { }]"
   return $lengths
+}
+
+# scan input port to the first flop, each flop to the next, the last to the scan output port
+proc scan_connect_chain {order scan_in scan_out port} {
+  set block [ord::get_db_block]
+  set in_port [$block findBTerm "${scan_in}\[$port\]"]
+  set out_port [$block findBTerm "${scan_out}\[$port\]"]
+  if {$in_port eq "NULL" || $out_port eq "NULL"} { error "scan_stitch: no port for chain $port" }
+  set previous [$in_port getNet]
+  if {$previous eq "NULL"} {
+    set previous [odb::dbNet_create $block "${scan_in}\[$port\]"]
+    $in_port connect $previous
+  }
+  foreach inst $order {
+    [$inst findITerm SI] connect $previous
+    set previous [scan_output_net $inst]
+  }
+  scan_drive_port $out_port $previous
+}
+
+# Stitch chains in a given order: a dict from port index to the names of the
+# flops from scan input to scan output, as scan_read_chains gives it. Every scan
+# flop of the block must be in exactly one chain. The order is kept as given,
+# so a chain that ends on a flop matching avoid_last is an error.
+proc scan_stitch_chains {chains scan_in scan_out {avoid_last {}}} {
+  set block [ord::get_db_block]
+  set chain_of [dict create]
+  set lengths {}
+  dict for {port names} $chains {
+    set order {}
+    foreach name $names {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || ![regexp {^SDF[HL]x} [[$inst getMaster] getName]]} {
+        error "scan_stitch: chain $port names $name, which is no scan flop here"
+      }
+      if {[dict exists $chain_of $name]} {
+        error "scan_stitch: $name is in chain [dict get $chain_of $name] and in chain $port"
+      }
+      dict set chain_of $name $port
+      lappend order $inst
+    }
+    if {![llength $order]} { error "scan_stitch: chain $port is empty" }
+    if {[scan_matches [lindex $names end] $avoid_last]} { error "scan_stitch: chain $port ends on [lindex $names end]" }
+    lappend lengths [llength $order]
+  }
+
+  set missing {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^SDF[HL]x} [[$inst getMaster] getName]] && ![dict exists $chain_of [$inst getName]]} {
+      lappend missing [$inst getName]
+    }
+  }
+  if {[llength $missing]} {
+    error "scan_stitch: [llength $missing] scan flops are in no chain, such as [lindex $missing 0]"
+  }
+
+  dict for {port names} $chains {
+    scan_connect_chain [lmap name $names { $block findInst $name }] $scan_in $scan_out $port
+  }
+  return $lengths
+}
+
+# The chains of a stitched layout, read from its DEF: a dict from port index to
+# the names of the flops from scan input to scan output, in port order. Only
+# chains of flops are read, not those that pass through a partition's pins.
+# Each scan input must be driven by the flop before it or by its port, as the
+# stitch leaves them: a DEF whose chains repair has buffered is refused.
+proc scan_read_chains {def scan_in scan_out} {
+  set stream [open $def]
+  while {[gets $stream line] >= 0 && ![string match "NETS *" $line]} {}
+  set before [dict create]
+  set starts [dict create]
+  set ends [dict create]
+  set statement ""
+  while {[gets $stream line] >= 0 && ![string match "END NETS*" $line]} {
+    append statement " " $line
+    if {![string match "*;" [string trimright $line]]} continue
+
+    # connections stand before the first option of the net
+    set options [string first " + " $statement]
+    if {$options >= 0} { set statement [string range $statement 0 $options] }
+    set driver ""
+    set in_port ""
+    set out_port ""
+    set readers {}
+    foreach {-> inst pin} [regexp -all -inline {\(\s*(\S+)\s+(\S+)\s*\)} $statement] {
+      if {$inst eq "PIN"} {
+        if {[regexp {^(.+)\[(\d+)\]$} $pin -> bus index]} {
+          if {$bus eq $scan_in} { set in_port $index }
+          if {$bus eq $scan_out} { set out_port $index }
+        }
+      } elseif {$pin eq "QN"} {
+        set driver $inst
+      } elseif {$pin eq "SI"} {
+        lappend readers $inst
+      }
+    }
+    set statement ""
+
+    foreach reader $readers {
+      if {$in_port ne ""} {
+        dict set starts $reader $in_port
+      } elseif {$driver ne ""} {
+        dict set before $reader $driver
+      } else {
+        error "scan_read_chains: the scan input of $reader in $def is driven by neither a flop nor a port"
+      }
+    }
+    if {$out_port ne "" && $driver ne ""} { dict set ends $out_port $driver }
+  }
+  close $stream
+  if {![dict size $ends]} { error "scan_read_chains: no chain of flops in $def" }
+
+  # from each scan output back to its scan input
+  set chains [dict create]
+  set count 0
+  foreach port [lsort -integer [dict keys $ends]] {
+    set flop [dict get $ends $port]
+    set order [list $flop]
+    while {![dict exists $starts $flop]} {
+      if {![dict exists $before $flop]} { error "scan_read_chains: chain $port breaks at $flop in $def" }
+      set flop [dict get $before $flop]
+      lappend order $flop
+      if {[llength $order] > [dict size $before] + 1} { error "scan_read_chains: chain $port loops in $def" }
+    }
+    if {[dict get $starts $flop] != $port} {
+      error "scan_read_chains: ${scan_out}\[$port\] ends the chain from ${scan_in}\[[dict get $starts $flop]\] in $def"
+    }
+    dict set chains $port [lreverse $order]
+    incr count [llength $order]
+  }
+  set readers [expr {[dict size $before] + [dict size $starts]}]
+  if {$count != $readers} { error "scan_read_chains: $readers scan inputs in $def, but $count flops on chains" }
+  return $chains
 }
 
 proc scan_matches {name patterns} {

@@ -7,6 +7,7 @@ top_load 5_1_global_place
 # chains never mix clock domains: the core flops take the top's core chains, the APB flops its own chain
 set block [ord::get_db_block]
 set domains [dict create core_clk {} apb_clk {}]
+set flop_clocks [dict create]
 foreach inst [$block getInsts] {
     if {![regexp {^SDF[HL]x} [[$inst getMaster] getName]]} continue
     set clocks [lmap clock [get_property [get_pins [$inst getName]/CLK] clocks] { get_name $clock }]
@@ -14,50 +15,38 @@ foreach inst [$block getInsts] {
         error "scan_stitch: [$inst getName] is clocked by {$clocks}"
     }
     dict lappend domains $clocks $inst
+    dict set flop_clocks [$inst getName] $clocks
 }
 
-# Each chain runs up the west half of its stripe and back down the east half. A chain ending on the
-# first stage of a synchronizer would make that stage a scan output, so such a flop moves back by one.
-proc stitch_domain {flops chains first_port} {
-    set block [ord::get_db_block]
-    set located {}
-    foreach inst $flops {
-        set box [$inst getBBox]
-        lappend located [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+if {[flow_env FLOW_REVISION 1] == 2} {
+    # The second revision lays out the first revision's netlist, and one set of test patterns serves
+    # both, so its chains are the first revision's, flop for flop and in the same order, whatever the
+    # new placement would give.
+    set first [flow_env FLOW_FIRST_STITCH]
+    set chains [scan_read_chains $first scan_in scan_out]
+    if {[dict keys $chains] ne {32 33 34 35 36 37 38 39}} {
+        error "scan_stitch: $first has chains on ports [dict keys $chains], not 32 to 39"
     }
-    set located [lsort -integer -index 1 $located]
-    set count [llength $located]
-    set lengths {}
-    for {set chain 0} {$chain < $chains} {incr chain} {
-        set stripe [lrange $located [expr {$chain * $count / $chains}] [expr {($chain + 1) * $count / $chains - 1}]]
-        set half [expr {[llength $stripe] / 2}]
-        set order [concat [lsort -integer -index 2 [lrange $stripe 0 [expr {$half - 1}]]] \
-                          [lsort -integer -decreasing -index 2 [lrange $stripe $half end]]]
-        set order [lmap entry $order { lindex $entry 0 }]
-        set end [expr {[llength $order] - 1}]
-        while {$end > 0 && [scan_matches [[lindex $order $end] getName] {*stage1*}]} { incr end -1 }
-        set order [concat [lreplace $order $end $end] [list [lindex $order $end]]]
-
-        set port [expr {$first_port + $chain}]
-        set in_port [$block findBTerm "scan_in\[$port\]"]
-        set out_port [$block findBTerm "scan_out\[$port\]"]
-        set previous [$in_port getNet]
-        if {$previous eq "NULL"} {
-            set previous [odb::dbNet_create $block "scan_in\[$port\]"]
-            $in_port connect $previous
+    dict for {port names} $chains {
+        set clock [expr {$port == 39 ? "apb_clk" : "core_clk"}]
+        foreach name $names {
+            if {![dict exists $flop_clocks $name] || [dict get $flop_clocks $name] ne $clock} {
+                error "scan_stitch: $name of chain $port is no $clock flop here"
+            }
         }
-        foreach inst $order {
-            [$inst findITerm SI] connect $previous
-            set previous [scan_output_net $inst]
-        }
-        scan_drive_port $out_port $previous
-        lappend lengths [llength $order]
     }
-    return $lengths
+    set lengths [scan_stitch_chains $chains scan_in scan_out {*stage1*}]
+    puts "scan_stitch: chains of $first"
+    set core_lengths [lrange $lengths 0 end-1]
+    set apb_lengths [lrange $lengths end end]
+} else {
+    # Each chain runs up the west half of its stripe and back down the east half. A chain ending on
+    # the first stage of a synchronizer would make that stage a scan output, so such a flop moves back.
+    set core_lengths [scan_stitch 7 scan_in scan_out {*stage1*} [dict get $domains core_clk] 32]
+    set apb_lengths [scan_stitch 1 scan_in scan_out {*stage1*} [dict get $domains apb_clk] 39]
 }
-
-puts "scan_stitch: core chains [stitch_domain [dict get $domains core_clk] 7 32]"
-puts "scan_stitch: apb chain [stitch_domain [dict get $domains apb_clk] 1 39]"
+puts "scan_stitch: core chains $core_lengths"
+puts "scan_stitch: apb chain $apb_lengths"
 global_connect
 
 # The stitched design must be fully constrained. Without the bank's timing view its outputs start no

@@ -85,8 +85,17 @@ $(TOP_DIR)/4_scan_swap.def: $(call top_stage_inputs,scan_swap,$(TOP_DIR)/3_pdn.d
 	$(call timed,$(TOP_LOGS),4_scan_swap) env $(TOP_LAYOUT_ENV) $(call run_layout,flow/top/scan_swap.tcl,$(TOP_LOGS)/4_scan_swap.log)
 $(TOP_DIR)/5_1_global_place.def: $(call top_stage_inputs,global_place,$(TOP_DIR)/4_scan_swap.def) $(TOP_DIR)/settings/place.txt
 	$(call timed,$(TOP_LOGS),5_1_global_place) env $(TOP_LAYOUT_ENV) $(call run_layout,flow/top/global_place.tcl,$(TOP_LOGS)/5_1_global_place.log)
-$(TOP_DIR)/5_2_scan_stitch.def: $(call top_stage_inputs,scan_stitch,$(TOP_DIR)/5_1_global_place.def)
-	$(call timed,$(TOP_LOGS),5_2_scan_stitch) env $(TOP_LAYOUT_ENV) $(call run_layout,flow/top/scan_stitch.tcl,$(TOP_LOGS)/5_2_scan_stitch.log)
+# The second revision takes its chains from the first revision's stitched layout, which is brought
+# up to date there first. That make starts after the one for the first revision's netlist, so that
+# parallel make does not run two of them at once.
+top_first_stitch := $(FIRST_BUILD)/tcc_top/5_2_scan_stitch.def
+$(TOP_DIR)/5_2_scan_stitch.def: $(call top_stage_inputs,scan_stitch,$(TOP_DIR)/5_1_global_place.def $(if $(filter 2,$(REVISION)),$(top_first_stitch)))
+	$(call timed,$(TOP_LOGS),5_2_scan_stitch) env $(TOP_LAYOUT_ENV) FLOW_REVISION=$(REVISION) FLOW_FIRST_STITCH=$(top_first_stitch) \
+	  $(call run_layout,flow/top/scan_stitch.tcl,$(TOP_LOGS)/5_2_scan_stitch.log)
+ifeq ($(REVISION),2)
+$(top_first_stitch): $(FIRST_BUILD)/tcc_top/1_synth/tcc_top.v FORCE
+	$(MAKE) --no-print-directory REVISION=1 $@
+endif
 $(TOP_DIR)/5_3_place.def: $(call top_stage_inputs,detail_place,$(TOP_DIR)/5_2_scan_stitch.def)
 	$(call timed,$(TOP_LOGS),5_3_place) env $(TOP_LAYOUT_ENV) $(call run_layout,flow/top/detail_place.tcl,$(TOP_LOGS)/5_3_place.log)
 	@cat $(TOP_DIR)/reports/5_3_place_summary.txt
