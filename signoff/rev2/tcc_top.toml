@@ -26,16 +26,15 @@ min = 233.009
 max = 233.011
 
 # Held against the first revision's routed top: the ports, every west, east and
-# south pin's shape, and the pins' edges and order. Left out, because the strip
-# changes them: the outline, 7.830 um lower; placement, base layers and the clock
-# tree, since the banks' abstract changed and every cell is placed and the tree
-# built again; the netlist, whose repair buffers and sizes follow that
-# placement; and logic, since the scan chains are stitched by placement, so scan
-# flops take their scan input from other flops. The north pins' shapes come down
-# with the edge, and their order is held by the pin comparison
-# (make REVISION=2 signoff-pins).
+# south pin's shape, the pins' edges and order, and the logic, since the scan
+# chains are the first revision's, read from its stitched layout. Left out,
+# because the strip changes them: the outline, 7.830 um lower; placement, base
+# layers and the clock tree, since the banks' abstract changed and every cell is
+# placed and the tree built again; and the netlist, whose repair buffers and
+# sizes follow that placement. The north pins' shapes come down with the edge,
+# and their order is held by the pin comparison (make REVISION=2 signoff-pins).
 [frozen]
 start = "build/tcc_top/final.def"
-keep = ["ports", "pins", "pin_order"]
+keep = ["ports", "pins", "pin_order", "logic"]
 except = ["tod_ns*", "apb_*"]
 reason = "the north pins move down with the north edge"
