@@ -45,8 +45,8 @@ if {$setup_missed || $hold_missed || $rules_missed} {
 }
 slack_summary after
 
-# clock edges over the constraints' limit on the extracted wires: drivers made larger or far loads
-# split off, and the changed nets routed again
+# clock edges over the constraints' limit on the extracted wires: drivers made larger, and the
+# changed nets routed again
 set clock_limit [clock_slew_limit]
 set clock_over 0
 foreach net [clock_nets] { if {[clock_net_slew $net] > $clock_limit} { incr clock_over } }
@@ -54,7 +54,7 @@ puts "eco: $clock_over clock nets over the $clock_limit ps clock slew limit"
 if {$clock_over} {
   remove_fillers
   global_route -start_incremental
-  repair_clock_slew [expr {0.95 * $clock_limit}] eco 1
+  repair_clock_slew [expr {0.95 * $clock_limit}] eco
   detailed_placement
   global_route -end_incremental -allow_congestion
   detailed_route -output_drc $out/clock_slew_drc.rpt -verbose 1

@@ -22,7 +22,7 @@ global_route -allow_congestion -congestion_report_file $out/congestion_first.rpt
 estimate_parasitics -global_routing
 report_clock_skew -digits 1 > $out/skew_first.rpt
 global_route -start_incremental
-repair_clock_slew [expr {0.9 * [clock_slew_limit]}] global_route
+repair_clock_slew [expr {0.9 * [clock_slew_limit]}] global_route 1
 detailed_placement
 estimate_parasitics -global_routing
 layout_balance_clock_tree [flow_env BANK_CLOCK_SLEW 45] [flow_env BANK_CLOCK_SKEW 30]

@@ -228,12 +228,12 @@ proc port_register_clock_pins {} {
 }
 
 # Clock nets whose slowest edge at a load passes the limit. A buffer driving such a net is made
-# larger in its own Vt. With split, where the largest is still too slow, the wire itself is too
-# long: the loads over the limit go to a copy of the buffer at their centroid, on the same parent
-# net, so that they keep their depth in the tree, and behind any other driver (a clock gate) they
-# get a buffer halfway. Split on the global routes of the bank, it moved the port registers apart
-# by 30 ps and hold repair ran out of buffers, so the flow splits only the last few nets on the
-# routed levels.
+# larger in its own Vt. With split, where the largest buffer behind a clock gate is still too slow,
+# the wire itself is too long: the loads over the limit go to a copy of the buffer at their
+# centroid, on the same parent net, so that they keep their depth in the tree. Split on the routed
+# bank, the copies' new wires reached 176 ps and hold missed by 37 ps; split in the main trunk on
+# global routes, the port registers moved 30 ps apart. Only the gated branches are split, on global
+# routes, where the tree is evened out afterwards.
 proc clock_net_loads {net} {
   set loads {}
   foreach iterm [$net getITerms] {
@@ -270,6 +270,19 @@ proc clock_slew_limit {} {
   return $limit
 }
 
+# a net behind a clock gate
+proc clock_net_gated {net} {
+  set driver [$net getFirstOutput]
+  while {$driver ne "NULL"} {
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} { return 1 }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} { return 0 }
+    set driver [[$input getNet] getFirstOutput]
+  }
+  return 0
+}
+
 proc inst_center {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -277,11 +290,9 @@ proc inst_center {inst} {
 
 proc repair_clock_slew {limit label {split 0} {passes 2}} {
   set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
   set sizes {4f 6f 8 12f 16f 24}
   set resized 0
   set copied 0
-  set inserted 0
   for {set pass 0} {$pass < $passes} {incr pass} {
     set changed 0
     foreach net [clock_nets] {
@@ -304,7 +315,7 @@ proc repair_clock_slew {limit label {split 0} {passes 2}} {
         }
         if {$kept} { set_dont_touch [get_cells [$inst getName]] }
       }
-      if {$split && $slew > $limit} {
+      if {$split && $buffer && $slew > $limit && [clock_net_gated $net]} {
         set far {}
         set x 0
         set y 0
@@ -319,26 +330,17 @@ proc repair_clock_slew {limit label {split 0} {passes 2}} {
         }
         set x [expr {$x / [llength $far]}]
         set y [expr {$y / [llength $far]}]
-        if {$buffer} {
-          set copy [odb::dbInst_create $block [$inst getMaster] clock_slew_[incr copied]_[$inst getName]]
-          set copy_net [odb::dbNet_create $block clock_slew_[set copied]_[$net getName]]
-          $copy_net setSigType CLOCK
-          [$copy findITerm A] connect [[$inst findITerm A] getNet]
-          [$copy findITerm Y] connect $copy_net
-          foreach iterm $far {
-            $iterm disconnect
-            $iterm connect $copy_net
-          }
-          $copy setLocation $x $y
-          $copy setPlacementStatus PLACED
-        } else {
-          lassign [inst_center $inst] driver_x driver_y
-          set location [list [expr {($driver_x + $x) / 2.0 / $dbu}] [expr {($driver_y + $y) / 2.0 / $dbu}]]
-          set pins [lmap iterm $far { format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
-          insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $pins -location $location \
-            -buffer_name clock_slew -net_name clock_slew
-          incr inserted
+        set copy [odb::dbInst_create $block [$inst getMaster] clock_slew_[incr copied]_[$inst getName]]
+        set copy_net [odb::dbNet_create $block clock_slew_[set copied]_[$net getName]]
+        $copy_net setSigType CLOCK
+        [$copy findITerm A] connect [[$inst findITerm A] getNet]
+        [$copy findITerm Y] connect $copy_net
+        foreach iterm $far {
+          $iterm disconnect
+          $iterm connect $copy_net
         }
+        $copy setLocation $x $y
+        $copy setPlacementStatus PLACED
         set slew [clock_net_slew $net]
       }
       puts [format "%s: clock net %s from %.1f to %.1f ps at its loads" $label [$net getName] $before $slew]
@@ -347,6 +349,6 @@ proc repair_clock_slew {limit label {split 0} {passes 2}} {
     if {!$changed} break
     global_connect
   }
-  puts "$label: $resized clock drivers resized, $copied copied and $inserted buffers inserted for the $limit ps clock slew limit"
-  return [expr {$resized + $copied + $inserted}]
+  puts "$label: $resized clock drivers resized and $copied copied for the $limit ps clock slew limit"
+  return [expr {$resized + $copied}]
 }

@@ -105,7 +105,7 @@ Open:
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of continuous integration (about 10 minutes on this machine): `signoff run --only lock,design,bench,coverage,mutants` at both levels, the bank through detailed placement with its flow checks, the equivalence proof of that netlist, the floorplan check and its broken-input cases, and `signoff run --early` at both levels |
+| `make ci` | the test command of continuous integration (about 10 minutes on this machine): `signoff run --only lock,design,bench,coverage,mutants` at both levels, every bench run again with the checker of the read-modify-write pipeline bound in (`make bench-checks`), the bank through detailed placement with its flow checks, the equivalence proof of that netlist, the floorplan check and its broken-input cases, and `signoff run --early` at both levels |
 | `make bank` | the bank to GDS, with its LEF and one Liberty view per corner |
 | `make top-final` | the top to GDS, with the bank's GDS merged |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on the bank and then the top, and the project's own sign-off scripts |
