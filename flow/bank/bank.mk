@@ -49,9 +49,9 @@ $(BANK_DIR)/settings/place.txt: FORCE
 # 1 synthesis, in the second revision the first revision's netlist
 ifeq ($(REVISION),2)
 $(eval $(call first_revision_netlist,tcc_bank))
-# the strip is sized from the first revision's placement and the pins come from its floorplan, both
-# brought up to date there first
-$(FIRST_BUILD)/tcc_bank/5_3_place.def $(FIRST_BUILD)/tcc_bank/2_floorplan.def &: FORCE
+# the strip is sized from the first revision's placement, the pins come from its floorplan and the
+# scan chains from its stitched layout, all brought up to date there first
+$(FIRST_BUILD)/tcc_bank/5_3_place.def $(FIRST_BUILD)/tcc_bank/5_2_scan_stitch.def $(FIRST_BUILD)/tcc_bank/2_floorplan.def &: FORCE
 	$(MAKE) --no-print-directory REVISION=1 $(FIRST_BUILD)/tcc_bank/5_3_place.def
 else
 $(BANK_SYNTH): $(call hashes,$(BANK_RTL) $(BANK_SDC) tools/synth.tcl) $(BANK_DIR)/settings/synth.txt
@@ -66,7 +66,7 @@ $(BANK_DIR)/synth.v: $(BANK_SYNTH)
 	cp $< $@
 
 # 2 floorplan, 3 power grid, 4 scan swap, 5 placement
-bank_stage_inputs = $(call hashes,$(BANK_SDC) $(FLOW_COMMON) flow/bank/$(1).tcl $(2))
+bank_stage_inputs = $(call hashes,$(BANK_SDC) $(FLOW_COMMON) $(LAYOUT_HOOKS) flow/bank/$(1).tcl $(2))
 
 $(BANK_DIR)/2_floorplan.def $(BANK_DIR)/floorplan.settings &: $(call bank_stage_inputs,floorplan,$(BANK_SYNTH)) $(BANK_DIR)/settings/floorplan.txt \
     $(if $(filter 2,$(REVISION)),$(call hashes,$(FIRST_BUILD)/tcc_bank/5_3_place.def $(FIRST_BUILD)/tcc_bank/2_floorplan.def))
@@ -77,8 +77,10 @@ $(BANK_DIR)/4_scan_swap.def: $(call bank_stage_inputs,scan_swap,$(BANK_DIR)/3_pd
 	$(call timed,$(BANK_LOGS),4_scan_swap) env $(BANK_LAYOUT_ENV) $(call run_layout,flow/bank/scan_swap.tcl,$(BANK_LOGS)/4_scan_swap.log)
 $(BANK_DIR)/5_1_global_place.def: $(call bank_stage_inputs,global_place,$(BANK_DIR)/4_scan_swap.def) $(BANK_DIR)/settings/place.txt
 	$(call timed,$(BANK_LOGS),5_1_global_place) env $(BANK_LAYOUT_ENV) $(call run_layout,flow/bank/global_place.tcl,$(BANK_LOGS)/5_1_global_place.log)
-$(BANK_DIR)/5_2_scan_stitch.def: $(call bank_stage_inputs,scan_stitch,$(BANK_DIR)/5_1_global_place.def)
-	$(call timed,$(BANK_LOGS),5_2_scan_stitch) env $(BANK_LAYOUT_ENV) $(call run_layout,flow/bank/scan_stitch.tcl,$(BANK_LOGS)/5_2_scan_stitch.log)
+bank_first_stitch = $(if $(filter 2,$(REVISION)),$(FIRST_BUILD)/tcc_bank/5_2_scan_stitch.def)
+$(BANK_DIR)/5_2_scan_stitch.def: $(call bank_stage_inputs,scan_stitch,$(BANK_DIR)/5_1_global_place.def $(bank_first_stitch))
+	$(call timed,$(BANK_LOGS),5_2_scan_stitch) env $(BANK_LAYOUT_ENV) FLOW_FIRST_STITCH=$(or $(bank_first_stitch),none) \
+	  $(call run_layout,flow/bank/scan_stitch.tcl,$(BANK_LOGS)/5_2_scan_stitch.log)
 $(BANK_DIR)/5_3_place.def: $(call bank_stage_inputs,detail_place,$(BANK_DIR)/5_2_scan_stitch.def)
 	$(call timed,$(BANK_LOGS),5_3_place) env $(BANK_LAYOUT_ENV) $(call run_layout,flow/bank/detail_place.tcl,$(BANK_LOGS)/5_3_place.log)
 

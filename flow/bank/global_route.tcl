@@ -6,8 +6,7 @@ set ::clock_tree_built 1
 flow_load 7_cts
 set_propagated_clock [all_clocks]
 set_dont_use $flow_dont_use
-# the second revision lays out the first revision's final netlist, whose logic repair keeps
-if {[flow_env FLOW_REVISION 1] == 2} { layout_keep_logic }
+layout_keep_logic
 set out $flow_build/8_global_route
 file mkdir $out
 file delete -force $out/congestion_first.rpt $out/congestion.rpt
