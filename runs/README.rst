@@ -75,6 +75,7 @@ run                                     date        stage reached          WNS p
 `signoff_fourth`_ tcc_bank-rev2         2026-12-25  sign-off               +41.2     0          +0.8 FF   0         0     --
 `signoff_fourth`_ tcc_top-rev2          2026-12-25  sign-off               +7.2      0          +1.2 FF   0         0     --
 `signoff_fourth`_ second revision       2026-12-25  flat, own scripts      +9.1      0          +4.6 FF   0         --    --
+`second_revision_derived`_ tcc_bank     2026-12-26  ECO                    +1.7      0          +9.2 FF   0         0     --
 `top_survivor_18`_                      2026-12-26  RTL, testbench         --        --         --        --        --    --
 ======================================  ==========  =====================  ========  =========  ========  ========  ====  ========
 
@@ -120,4 +121,5 @@ marked FF. The top's rows rest on a stand-in or on the placed bank's abstract an
 .. _second_revision_strip: second_revision_strip.rst
 .. _boundary_skew: boundary_skew.rst
 .. _signoff_fourth: signoff_fourth.rst
+.. _second_revision_derived: second_revision_derived.rst
 .. _top_survivor_18: top_survivor_18.rst
