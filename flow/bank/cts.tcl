@@ -1,44 +1,10 @@
 source [file dirname [info script]]/../common/setup.tcl
-source [file dirname [info script]]/../common/balance.tcl
-source [flow_env FLOW_HOOKS]
 flow_stage_start
 flow_load 5_3_place
 set_dont_use $flow_dont_use
-layout_keep_logic
 set block [ord::get_db_block]
 set out $flow_build/7_cts
 file mkdir $out
-
-# The clock gates of the registers at the data ports stand at the centre of the registers that they
-# gate. Left where the placer put them, the export head's gate moved across the tag column in the
-# second revision, and its branch of export registers came 30 ps late through a channel buffer.
-set port_gates {}
-foreach pin [port_register_clock_pins] {
-  set output [[$block findNet [get_full_name [get_nets -of_objects $pin]]] getFirstOutput]
-  if {$output eq "NULL"} continue
-  set driver [$output getInst]
-  if {[string match ICG* [[$driver getMaster] getName]] && [lsearch -exact $port_gates $driver] < 0} {
-    lappend port_gates $driver
-  }
-}
-foreach gate $port_gates {
-  set x 0
-  set y 0
-  set count 0
-  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-    if {[$iterm getIoType] ne "INPUT"} continue
-    set box [[$iterm getInst] getBBox]
-    incr x [expr {([$box xMin] + [$box xMax]) / 2}]
-    incr y [expr {([$box yMin] + [$box yMax]) / 2}]
-    incr count
-  }
-  set box [$gate getBBox]
-  set from [format "(%.1f, %.1f)" [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]]
-  $gate setLocation [expr {$x / $count}] [expr {$y / $count}]
-  puts [format "cts: %s gates %d registers, from %s to (%.1f, %.1f)" [$gate getName] $count $from \
-    [expr {$x / $count / 1000.0}] [expr {$y / $count / 1000.0}]]
-}
-detailed_placement
 
 # Each SRAM clock pin is moved behind a buffer of its own beside the macro.
 # The tree builder then takes the buffer for a sink of the register tree and

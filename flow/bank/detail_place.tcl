@@ -1,11 +1,7 @@
 source [file dirname [info script]]/../common/setup.tcl
-source [flow_env FLOW_HOOKS]
 flow_stage_start
 flow_load 5_2_scan_stitch
 set_dont_use $flow_dont_use
-# Both revisions lay out one netlist, so repair keeps its logic: the second revision's frozen table
-# compares them register by register.
-layout_keep_logic
 estimate_parasitics -placement
 
 # a buffer at every port that switches, then the design rules, which also

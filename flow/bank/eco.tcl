@@ -6,7 +6,6 @@ set ::clock_tree_built 1
 flow_load 10_fill
 set_propagated_clock [all_clocks]
 set_dont_use $flow_dont_use
-layout_keep_logic
 set_extraction_rules_file $flow_platform/rcx_patterns.rules
 read_spef $flow_build/10_fill.spef
 set out $flow_build/11_eco

@@ -6,7 +6,6 @@ set ::clock_tree_built 1
 flow_load 7_cts
 set_propagated_clock [all_clocks]
 set_dont_use $flow_dont_use
-layout_keep_logic
 set out $flow_build/8_global_route
 file mkdir $out
 file delete -force $out/congestion_first.rpt $out/congestion.rpt

@@ -322,12 +322,13 @@ proc repair_clock_slew {limit label {split 0} {passes 2}} {
         foreach iterm [$net getITerms] {
           if {[$iterm getIoType] ne "INPUT"} continue
           set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-          if {[get_property $pin slew_max] <= $limit} continue
+          if {[get_property $pin slew_max] <= $limit || [[$iterm getInst] isDoNotTouch]} continue
           lappend far $iterm
           lassign [inst_center [$iterm getInst]] load_x load_y
           incr x $load_x
           incr y $load_y
         }
+        if {![llength $far]} continue
         set x [expr {$x / [llength $far]}]
         set y [expr {$y / [llength $far]}]
         set copy [odb::dbInst_create $block [$inst getMaster] clock_slew_[incr copied]_[$inst getName]]

@@ -19,15 +19,15 @@ min = 211.949
 max = 211.951
 
 # Held against the first revision's routed bank: the ports, every west and south
-# pin's shape, and the pins' edges and order. Left out, because the strip changes
-# them: the outline, 7.830 um lower; placement, base layers and the clock tree,
-# since every cell is placed and the tree built again in the shorter core; the
-# netlist, whose repair buffers and sizes follow that placement; and logic, since
-# the scan chains are stitched by placement, so most scan flops take their scan
-# input from another flop. The north pins' shapes come down with the edge, and
-# their order is held by the pin comparison (make REVISION=2 signoff-pins).
+# pin's shape, the pins' edges and order, and the logic, since the scan chains
+# are the first revision's, read from its stitched layout. Left out, because the
+# strip changes them: the outline, 7.830 um lower; placement, base layers and the
+# clock tree, since every cell is placed and the tree built again in the shorter
+# core; and the netlist, whose repair buffers and sizes follow that placement.
+# The north pins' shapes come down with the edge, and their order is held by the
+# pin comparison (make REVISION=2 signoff-pins).
 [frozen]
 start = "build/tcc_bank/final.def"
-keep = ["ports", "pins", "pin_order"]
+keep = ["ports", "pins", "pin_order", "logic"]
 except = ["stb_*", "cfg_*", "walk_*"]
 reason = "the north pins move down with the north edge"
