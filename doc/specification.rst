@@ -949,6 +949,15 @@ the bank's abstract, and its pins are placed by the same rules, so the top
 needs no setting of its own. The outlines are 75.870 x 211.950 um for the bank
 and 428.544 x 233.010 um for the top, and the bank's own utilization is 56.35%
 (run second_revision_strip, layouts of commit 1dc4753).
+Both levels of the second revision stitch their scan chains in the first
+revision's order, read from the first revision's stitched layout, so that one
+set of test patterns and one equivalence proof serve both revisions. The top's
+repair keeps the synthesized logic in both revisions (only sizes, buffers and
+clones change), so that its second revision is the first revision's netlist
+register by register. The bank's repair still rebuilds cones of logic, each
+revision on its own placement: keeping the logic through the bank's placement
+repair left the first revision's bank with 2,684 router markers (run
+boundary_skew).
 ``scripts/compare_pins.py`` holds the final DEF of each level to the first
 revision's: signal pins on the west, east and south edges must be equal in
 layer, shape and place, and north ones equal but for the lower edge. Supply

@@ -4,6 +4,8 @@ SO_SCRIPTS := scripts/signoff
 SO_DIR := $(BUILD)/signoff-scripts
 SO_THREADS ?= 4
 SIGNOFF ?= signoff
+# --release for the release bars, --record to renew runs/signoff.csv
+SIGNOFF_ARGS ?=
 SO_BANK_RUN ?= $(BUILD)/so/tcc_bank-signoff
 SO_TOP_RUN ?= $(BUILD)/so/tcc_top-signoff
 # the second revision's sign-off configurations stand in signoff/rev2/
@@ -268,7 +270,7 @@ signoff:
 	$(MAKE) $(SO_TOP_FINAL)
 	for run in tcc_bank:$(SO_BANK_RUN) tcc_top:$(SO_TOP_RUN); do \
 	  level=$${run%%:*}; out=$${run#*:}; \
-	  $(SIGNOFF) run signoff/$(SO_CONFIGS)$$level.toml -j $(SO_THREADS) --out $$out; \
+	  $(SIGNOFF) run signoff/$(SO_CONFIGS)$$level.toml -j $(SO_THREADS) --out $$out $(SIGNOFF_ARGS); \
 	  grep -q '"verdict": "PASS"' $$out/report.json || echo $$level >> $(SO_FAILED); \
 	done
 	$(MAKE) --no-print-directory signoff-scripts || echo scripts >> $(SO_FAILED)
