@@ -73,11 +73,12 @@ $(BANK_DIR)/2_floorplan.def $(BANK_DIR)/floorplan.settings &: $(call bank_stage_
 	$(call timed,$(BANK_LOGS),2_floorplan) env $(BANK_LAYOUT_ENV) $(call run_layout,flow/bank/floorplan.tcl,$(BANK_LOGS)/2_floorplan.log)
 $(BANK_DIR)/3_pdn.def: $(call bank_stage_inputs,pdn,$(BANK_DIR)/2_floorplan.def)
 	$(call timed,$(BANK_LOGS),3_pdn) env $(BANK_LAYOUT_ENV) $(call run_layout,flow/bank/pdn.tcl,$(BANK_LOGS)/3_pdn.log)
-$(BANK_DIR)/4_scan_swap.def: $(call bank_stage_inputs,scan_swap,$(BANK_DIR)/3_pdn.def)
-	$(call timed,$(BANK_LOGS),4_scan_swap) env $(BANK_LAYOUT_ENV) $(call run_layout,flow/bank/scan_swap.tcl,$(BANK_LOGS)/4_scan_swap.log)
+bank_first_stitch = $(if $(filter 2,$(REVISION)),$(FIRST_BUILD)/tcc_bank/5_2_scan_stitch.def)
+$(BANK_DIR)/4_scan_swap.def: $(call bank_stage_inputs,scan_swap,$(BANK_DIR)/3_pdn.def $(bank_first_stitch))
+	$(call timed,$(BANK_LOGS),4_scan_swap) env $(BANK_LAYOUT_ENV) FLOW_FIRST_STITCH=$(or $(bank_first_stitch),none) \
+	  $(call run_layout,flow/bank/scan_swap.tcl,$(BANK_LOGS)/4_scan_swap.log)
 $(BANK_DIR)/5_1_global_place.def: $(call bank_stage_inputs,global_place,$(BANK_DIR)/4_scan_swap.def) $(BANK_DIR)/settings/place.txt
 	$(call timed,$(BANK_LOGS),5_1_global_place) env $(BANK_LAYOUT_ENV) $(call run_layout,flow/bank/global_place.tcl,$(BANK_LOGS)/5_1_global_place.log)
-bank_first_stitch = $(if $(filter 2,$(REVISION)),$(FIRST_BUILD)/tcc_bank/5_2_scan_stitch.def)
 $(BANK_DIR)/5_2_scan_stitch.def: $(call bank_stage_inputs,scan_stitch,$(BANK_DIR)/5_1_global_place.def $(bank_first_stitch))
 	$(call timed,$(BANK_LOGS),5_2_scan_stitch) env $(BANK_LAYOUT_ENV) FLOW_FIRST_STITCH=$(or $(bank_first_stitch),none) \
 	  $(call run_layout,flow/bank/scan_stitch.tcl,$(BANK_LOGS)/5_2_scan_stitch.log)

@@ -3,12 +3,12 @@ source [file dirname [info script]]/../common/scan.tcl
 flow_stage_start
 flow_load 5_1_global_place
 
-# The second revision lays out the first revision's netlist, and one set of test patterns serves
-# both, so its chains are the first revision's, flop for flop and in the same order.
+# The second revision's chains were stitched before placement (scan_swap.tcl).
 set first [flow_env FLOW_FIRST_STITCH none]
 if {$first ne "none"} {
-  set lengths [scan_stitch_chains [scan_read_chains $first scan_in scan_out] scan_in scan_out [flow_env FLOW_SCAN_AVOID_LAST {*.stage1*}]]
+  set lengths [lmap {port names} [scan_read_chains $flow_build/4_scan_swap.def scan_in scan_out] { llength $names }]
   puts "scan_stitch: chains of $first"
+  puts "scan_stitch: [tcl::mathop::+ {*}$lengths] flops in [llength $lengths] chains of [join $lengths { }]"
 } else {
   set lengths [scan_stitch [flow_env BANK_SCAN_CHAINS 8] scan_in scan_out [flow_env FLOW_SCAN_AVOID_LAST {*.stage1*}]]
 }

@@ -227,8 +227,8 @@ proc port_register_clock_pins {} {
   return $pins
 }
 
-# Clock nets whose slowest edge at a load passes the limit. A buffer driving such a net is made
-# larger in its own Vt. With split, where the largest buffer behind a clock gate is still too slow,
+# Clock nets whose slowest edge at a load passes the limit. A buffer or clock gate driving such a
+# net is made larger in its own Vt. With split, where the largest buffer behind a clock gate is still too slow,
 # the wire itself is too long: the loads over the limit go to a copy of the buffer at their
 # centroid, on the same parent net, so that they keep their depth in the tree. Split on the routed
 # bank, the copies' new wires reached 176 ps and hold missed by 37 ps; split in the main trunk on
@@ -309,6 +309,18 @@ proc repair_clock_slew {limit label {split 0} {passes 2}} {
         if {$kept} { unset_dont_touch [get_cells [$inst getName]] }
         foreach larger [lrange $sizes [expr {[lsearch $sizes $size] + 1}] end] {
           replace_cell [get_cells [$inst getName]] BUFx${larger}_ASAP7_75t_$vt
+          incr resized
+          set slew [clock_net_slew $net]
+          if {$slew <= $limit} break
+        }
+        if {$kept} { set_dont_touch [get_cells [$inst getName]] }
+      }
+      # a clock gate takes a larger gate of its own Vt
+      if {!$buffer && $slew > $limit && [regexp {^ICGx([0-9]+)_ASAP7_75t_(R|L|SL)$} $master -> size vt]} {
+        if {$kept} { unset_dont_touch [get_cells [$inst getName]] }
+        foreach larger {3 4 5} {
+          if {$larger <= $size} continue
+          replace_cell [get_cells [$inst getName]] ICGx${larger}_ASAP7_75t_$vt
           incr resized
           set slew [clock_net_slew $net]
           if {$slew <= $limit} break
