@@ -73,7 +73,11 @@ $(BANK_DIR)/2_floorplan.def $(BANK_DIR)/floorplan.settings &: $(call bank_stage_
 	$(call timed,$(BANK_LOGS),2_floorplan) env $(BANK_LAYOUT_ENV) $(call run_layout,flow/bank/floorplan.tcl,$(BANK_LOGS)/2_floorplan.log)
 $(BANK_DIR)/3_pdn.def: $(call bank_stage_inputs,pdn,$(BANK_DIR)/2_floorplan.def)
 	$(call timed,$(BANK_LOGS),3_pdn) env $(BANK_LAYOUT_ENV) $(call run_layout,flow/bank/pdn.tcl,$(BANK_LOGS)/3_pdn.log)
-bank_first_stitch = $(if $(filter 2,$(REVISION)),$(FIRST_BUILD)/tcc_bank/5_2_scan_stitch.def)
+# BANK_FIRST_ORDER=1 stitches the second revision's chains in the first revision's order, before
+# global placement. It is off: the second revision's bank then overflowed its global routes (run
+# boundary_skew), so its chains are stitched by place.
+BANK_FIRST_ORDER ?= 0
+bank_first_stitch = $(if $(filter 2,$(REVISION)),$(if $(filter 1,$(BANK_FIRST_ORDER)),$(FIRST_BUILD)/tcc_bank/5_2_scan_stitch.def))
 $(BANK_DIR)/4_scan_swap.def: $(call bank_stage_inputs,scan_swap,$(BANK_DIR)/3_pdn.def $(bank_first_stitch))
 	$(call timed,$(BANK_LOGS),4_scan_swap) env $(BANK_LAYOUT_ENV) FLOW_FIRST_STITCH=$(or $(bank_first_stitch),none) \
 	  $(call run_layout,flow/bank/scan_swap.tcl,$(BANK_LOGS)/4_scan_swap.log)
