@@ -7,7 +7,7 @@ specification and the run that covers it. Rows R1 to R10 come from the first
 review of the plan and rows S1 to S3 from a second reading of it. Rows M1 to M5
 are the counterexamples of the protocol models that no earlier row holds
 (Sundsvall-TCC specification, Decisions from the protocol models). The models
-found the cases of R1, S1 and S2 as well. Rows C1 to C5 come from the closure of
+found the cases of R1, S1 and S2 as well. Rows C1 to C8 come from the closure of
 both revisions, after the first full sign-off.
 
 Testbench runs are named by their ``test`` plusarg, and all twelve pass on the
@@ -257,3 +257,40 @@ layout rows rest on its trial placement at ``DEPTH`` = 8 and are run again at
        pins and pin order, the north pins excepted).
      - frozen item of the second revision's sign-off runs
      - passes
+   * - C6
+     - The second revision's scan chains differed from the first revision's:
+       placement restitched them, and 7,748 of the bank's 7,770 flops took
+       their scan input from another flop, so one set of test patterns and
+       one equivalence proof could not serve both revisions.
+     - medium
+     - Both levels can stitch the first revision's chains in their order,
+       read from its stitched layout. The top does so, and its repair keeps
+       the logic in both revisions. The bank, stitched so, overflowed its
+       global routes, and keeping the logic through its repair left it with
+       router markers, so its chains still follow its own placement.
+     - frozen logic item of the second revision's sign-off runs, scan shift
+       script (run release_1_0)
+     - top passes (frozen logic PASS); bank open (signoff/pending)
+   * - C7
+     - A partition's port-register clocking depended on its outline: in the
+       shorter second-revision bank the placer put the export head's clock
+       gate on the other side of the tag column, and the export registers
+       came 25 to 30 ps late through a channel-mouth buffer.
+     - high
+     - Three attempts at the bank (a derived layout, placed gates, a bypass
+       of the extra buffer) did not keep the spread, and are recorded. The
+       top moves its boundary registers later by the latest bank's lead.
+     - flat timing, second revision (run release_1_0), run boundary_skew
+     - open (signoff/pending)
+   * - C8
+     - No limit held the transition on clock paths, and a clock net of the
+       bank reached 181.5 ps at SS at a leaf buffer's input (signoff_fourth),
+       where it had carried 100.8 ps.
+     - medium
+     - Both levels' constraints hold clock paths to 100 ps once the trees
+       exist, the flow repairs clock nets to nine tenths of it on global
+       routes and again on the routed level, and the clock slew script fails
+       without a limit.
+     - clock slew script, runs clock_transition and release_1_0
+     - passes in the first revision; the second revision's bank is open at
+       150.5 ps (signoff/pending)

@@ -7,13 +7,11 @@ its supplies at the M9 bump pattern and leaves every metal layer over it to the 
 revisions are delivered from one netlist. They differ only in the height of the outline and in
 the place of the north pins.
 
-Figures name the run that gave them. The read-back figures come from run handoff_readback
-(runs/handoff_readback.rst, hand-off scripts of commit ``09e0bc4``); sign-off figures of the first
-revision from run signoff_third (layouts of commit ``07e11e7``, rebuilt unchanged at ``fb5c560``)
-and of the second revision from run second_revision (bank at ``fb5c560``, top at ``f40e9fe``),
-unless a figure names run signoff_fourth, the first revision's signed-off layouts of commit
-``c44a768`` (second revision at ``3058a1e``). The views must be written again from the final
-layouts of the revision that is taken (``make handoff``).
+Figures name the run that gave them. Unless a figure names another run, sign-off and read-back
+figures come from release 1.0 (run release_1_0, runs/release_1_0.rst): the layouts of commit
+``d125566`` of both revisions, built in clean checkouts, with the hand-off views written from
+them and read back. The views must be written again from the final layouts of the revision that
+is taken (``make handoff``).
 
 Views
 -----
@@ -56,9 +54,9 @@ propagate its clocks, since the views give the block's insertion as part of thei
 block's derates stay in the SDC, and constraints on its inner cells do not.
 
 Read back in a parent that holds only ``tcc_top``, the views give the port slack of the top's
-sign-off run within 4.1 ps at SS and FF in the first revision and within 1.6 ps in the second,
+sign-off run within 2.7 ps at SS and FF in the first revision and within 1.4 ps in the second,
 against the 5 ps that ``make handoff-readback`` allows, and leave no endpoint unconstrained
-(runs/handoff_readback.rst).
+(run release_1_0).
 
 Pins
 ----
@@ -77,9 +75,9 @@ south  M5     84     ``core_clk``, ``core_rst_n``, ``scan_en``, ``test_mode``, `
 =====  =====  =====  ============================================================================
 
 The outline is 428.544 x 240.840 um in the first revision and 428.544 x 233.010 um in the
-second (run signoff_fourth). In the second revision every north pin is 7.830 um lower, with its x, layer and shape
+second. In the second revision every north pin is 7.830 um lower, with its x, layer and shape
 unchanged, so the order along the edge is kept. Every west, east and south pin stays exactly in
-place (``scripts/compare_pins.py``, run handoff_readback, 628 pins). ``pins.txt`` gives each
+place (``scripts/compare_pins.py``, 628 pins). ``pins.txt`` gives each
 pin's lower left corner and size.
 
 Clocks
@@ -88,17 +86,17 @@ Clocks
 =============  =====  ========  ==========================================================
 clock          edge   period    insertion to the registers' mean (SS, TT, FF)
 =============  =====  ========  ==========================================================
-``core_clk``   south  943 ps    411, 316, 262 ps (first revision, signoff_fourth)
+``core_clk``   south  943 ps    427, 327, 269 ps (first revision); 423, 326, 270 ps (second)
 ``apb_clk``    north  10 ns     58, 42, 33 ps (first revision); 57, 42, 33 ps (second)
 =============  =====  ========  ==========================================================
 
 The insertion is sign-off's mean arrival at the rising-edge registers with the port driven by
-``BUFx4_ASAP7_75t_L``; ``apb_clk``'s figures and the second revision's ``core_clk`` figures
-(396, 293, 235 ps) come from the earlier runs named above. The two clocks are asynchronous. The
-registers on port paths lie within 16.1 ps of the mean in the first revision (signoff_fourth),
-against the specification's 5% of the period (47.2 ps), at the worst corner. Across each bank
-boundary the registers on both sides lie within 20.8 ps of each other at SS and 18.3 ps at FF in
-the first revision (signoff_fourth, flat timing).
+``BUFx4_ASAP7_75t_L``; ``apb_clk``'s figures come from the earlier runs handoff_readback and
+second_revision. The two clocks are asynchronous. The registers on port paths lie within 26.8 ps
+of the mean in the first revision, against the specification's 5% of the period (47.2 ps), at the
+worst corner. Across each bank boundary the registers on both sides lie within 24.9 ps of each
+other at SS and at FF in the first revision (flat timing). Every clock-path pin of both levels
+is held to 100 ps (89.5 ps at SS in the first revision).
 
 Port budgets
 ------------
@@ -156,8 +154,8 @@ where the pattern keeps its place against the banks' middle.
 
 The specification's 3% static drop a rail is shared as 2.0% for the top (bumps to the bank pins
 and the top's cells) and 1.0% inside a bank. Inside the block the drop was 2.08% for both levels together in the
-first revision (bank 0.30%, top 1.78% on ``VDD`` and 1.74% on ``VSS``, run signoff_fourth), and
-0.25% + 1.87% on ``VDD`` and 0.39% + 1.79% on ``VSS`` in the second (run second_revision), so the parent's bumps and package have the rest
+first revision (bank 0.30% and 0.34%, top 1.78% and 1.74% on ``VDD`` and ``VSS``), and
+0.28% + 1.86% on ``VDD`` and 0.44% + 1.78% on ``VSS`` in the second (run release_1_0), so the parent's bumps and package have the rest
 of the 3%. These figures assume the macro powers of the specification: 3 mW for each 256x128,
 2 mW for each 256x64 and 6 mW for the 256x256, which is 16 mW a bank and 9 mW in the top.
 
@@ -171,17 +169,21 @@ its whole outline, so the parent routes around the block and reaches its pins at
 Revisions
 ---------
 
-Both revisions hold the same netlists, ports, constraints, budgets, clocks and chains. The second
-revision removes a 7.830 um strip (29 rows) along the north side of each bank and of the top, so the
-outline is that much lower, every north pin moves down by it, and the bump pattern is written
-again for the new grid. Insertion delays, port slack and drop differ between the two layouts as
-the tables above give.
+Both revisions hold the same netlists, ports, constraints, budgets and clocks. The top's scan
+chains are the first revision's, flop for flop; the bank's chains follow each revision's own
+placement, so a bank's test patterns are per revision. The second revision removes a 7.830 um
+strip (29 rows) along the north side of each bank and of the top, so the outline is that much
+lower, every north pin moves down by it, and the bump pattern is written again for the new
+grid. Insertion delays, port slack and drop differ between the two layouts as the tables above
+give.
 
 Open items
 ----------
 
-The first revision is signed off as a whole (run signoff_fourth): both levels are SIGNOFF PASS
-and the flat timing across the hierarchy meets the 30 ps boundary-skew target. The second
-revision is not: its flat timing misses that target on 16 of 32 items, the banks' outputs into
-the top's export registers reaching -56.5 ps at SS (``signoff/pending``). The shift mode has SDC
+The first revision is signed off as a whole in release 1.0 (run release_1_0): both levels are
+SIGNOFF PASS and the flat timing across the hierarchy meets the 30 ps boundary-skew target and the
+100 ps clock-path limit. The second revision is not: its flat timing misses that target on 12 of
+32 items, the banks' outputs into the top's export registers reaching -49.6 ps at SS, its bank's
+clock-path transition reaches 150.5 ps, and its bank's logic differs from the first revision's
+(``signoff/pending``). The shift mode has SDC
 files but no timing view of its own, and was not read back.

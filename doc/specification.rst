@@ -700,16 +700,19 @@ buffer at that channel's mouth, so that the tree builder balances each net on a
 length that the router can keep.
 
 Every pin on a clock path of either level is held to a transition of 100 ps at
-every corner and in both modes (``set_max_transition -clock_path``). A slow edge
-makes a stage's delay move with the corner and with on-chip variation, which
-the boundary skew cannot afford. The limit is about a tenth of the functional
-period (94 ps), rounded up, and twice the 45 ps to which the bank's tree builder
-drives its own nets, so that a channel-mouth buffer or a net round the tag
-column's end may carry a longer wire. The flow repairs clock nets to four fifths
-of the limit on global routes or placement, which leaves room for the detours
-of detailed routing, and again on the extracted wires of the routed level, by
-a larger driver or, where the wire itself is too long, a buffer halfway to the
-far loads.
+every corner and in both modes (``set_max_transition -clock_path``), once the
+trees are built: on ideal clocks the placer would read the limit against the
+unbuffered clock nets. A slow edge makes a stage's delay move with the corner
+and with on-chip variation, which the boundary skew cannot afford. The limit is
+about a tenth of the functional period (94 ps), rounded up, and twice the 45 ps
+to which the bank's tree builder drives its own nets, so that a channel-mouth
+buffer or a net round the tag column's end may carry a longer wire. The flow
+repairs clock nets to nine tenths of the limit on global routes (bank) or
+placement (top), which leaves room for the detours of detailed routing, and to
+the limit on the extracted wires of the routed level: a larger buffer or clock
+gate drives the net, and on the bank's global routes a gated branch whose wire
+is too long for the largest buffer hands its far loads to a copy of its driver
+on the same parent net.
 
 ``apb_clk`` enters at the north edge and clocks only ``tcc_regs`` and its
 synchronizers in the east strip. The two clocks are asynchronous in both
@@ -949,15 +952,17 @@ the bank's abstract, and its pins are placed by the same rules, so the top
 needs no setting of its own. The outlines are 75.870 x 211.950 um for the bank
 and 428.544 x 233.010 um for the top, and the bank's own utilization is 56.35%
 (run second_revision_strip, layouts of commit 1dc4753).
-Both levels of the second revision stitch their scan chains in the first
-revision's order, read from the first revision's stitched layout, so that one
-set of test patterns and one equivalence proof serve both revisions. The top's
-repair keeps the synthesized logic in both revisions (only sizes, buffers and
-clones change), so that its second revision is the first revision's netlist
-register by register. The bank's repair still rebuilds cones of logic, each
-revision on its own placement: keeping the logic through the bank's placement
+The top's second revision stitches its scan chains in the first revision's
+order, read from the first revision's stitched layout, and the top's repair
+keeps the synthesized logic in both revisions (only sizes, buffers and clones
+change), so that the top's second revision is the first revision's netlist
+register by register and one set of its test patterns serves both. The bank's
+second revision stitches its chains by place and its repair rebuilds cones of
+logic on its own placement. Stitched in the first revision's order, after
+global placement or before it, its global routes overflowed
+(``BANK_FIRST_ORDER=1``), and keeping the logic through the bank's placement
 repair left the first revision's bank with 2,684 router markers (run
-boundary_skew).
+boundary_skew), so the banks of the two revisions need their own patterns.
 ``scripts/compare_pins.py`` holds the final DEF of each level to the first
 revision's: signal pins on the west, east and south edges must be equal in
 layer, shape and place, and north ones equal but for the lower edge. Supply
@@ -993,15 +998,18 @@ second revision outlines               bank and top d lower    75.870 x 211.950 
                                                                428.544 x 233.010 um
 top cells (own logic)                  15,000                  17,697 after synthesis
 top outline                            394 x 192 um            428.544 x 240.840 um
-bank clock insertion delay                                     304 ps at SS (register mean,
-                                                               signoff_fourth)
-registers across a bank boundary       within 30 ps            -20.8 to +17.3 ps at SS, -18.3 to
-                                                               +13.0 ps at FF (flat timing,
-                                                               signoff_fourth); second revision
-                                                               16 of 32 items over 30 ps
+bank clock insertion delay                                     301 ps at SS (register mean,
+                                                               release_1_0)
+registers across a bank boundary       within 30 ps            -24.9 to +17.8 ps at SS, -18.9 to
+                                                               +24.9 ps at FF (flat timing,
+                                                               release_1_0); second revision
+                                                               12 of 32 items over 30 ps
+clock-path transition                  at most 100 ps          89.5 ps at SS, 86.0 ps at FF (flat,
+                                                               release_1_0); second revision
+                                                               150.5 ps at SS
 channel stages of each bus             1 (RTL)                 1
 scan chain lengths                                             bank 971 or 972, top core 947, APB 138
-SLVT share, bank and top               at most 25%             5.8% and 14.1% (signoff_fourth)
+SLVT share, bank and top               at most 25%             5.0% and 14.8% (release_1_0)
 =====================================  ======================  ======================================
 
 Decisions from the protocol models

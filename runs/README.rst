@@ -77,6 +77,16 @@ run                                     date        stage reached          WNS p
 `signoff_fourth`_ second revision       2026-12-25  flat, own scripts      +9.1      0          +4.6 FF   0         --    --
 `second_revision_derived`_ tcc_bank     2026-12-26  ECO                    +1.7      0          +9.2 FF   0         0     --
 `top_survivor_18`_                      2026-12-26  RTL, testbench         --        --         --        --        --    --
+`second_revision_scan_order`_ tcc_top   2026-12-26  ECO                    +6.2      0          +8.3 FF   0         0     6,809
+`clock_transition`_ tcc_bank            2026-12-26  ECO                    +12.8     0          +7.3 FF   0         0     --
+`boundary_skew`_ second revision a2     2026-12-26  ECO, first revision    +0.8      0          +7.4 FF   0         0     --
+`boundary_skew`_ second revision a3     2026-12-26  global route           --        --         --        0         --    --
+`release_1_0`_ tcc_bank                 2026-12-26  sign-off               +15.6     0          +7.1 FF   0         0     5,098
+`release_1_0`_ tcc_top                  2026-12-26  sign-off               +20.4     0          +0.6 FF   0         0     6,312
+`release_1_0`_ first revision           2026-12-26  flat, own scripts      +12.8     0          +3.7 FF   --        --    --
+`release_1_0`_ tcc_bank-rev2            2026-12-26  sign-off, open         +32.3     0          +3.2 FF   0         0     5,247
+`release_1_0`_ tcc_top-rev2             2026-12-26  sign-off, open         +28.7     0          +8.6 FF   0         0     6,910
+`release_1_0`_ second revision          2026-12-26  flat, own scripts      +17.7     0          +4.6 FF   --        --    --
 ======================================  ==========  =====================  ========  =========  ========  ========  ====  ========
 
 DRC is not counted before detailed routing, and from routing on it is the router checker's marker
@@ -123,3 +133,6 @@ marked FF. The top's rows rest on a stand-in or on the placed bank's abstract an
 .. _signoff_fourth: signoff_fourth.rst
 .. _second_revision_derived: second_revision_derived.rst
 .. _top_survivor_18: top_survivor_18.rst
+.. _second_revision_scan_order: second_revision_scan_order.rst
+.. _clock_transition: clock_transition.rst
+.. _release_1_0: release_1_0.rst

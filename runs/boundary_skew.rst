@@ -69,3 +69,45 @@ its view said, and a mixed tree (BUFx8 to BUFx24) left 33 ps between the corners
 to the banks' large sizes and strong pin cells, and met every data item; the one miss, +31.6 ps
 at SS in u_bank3, was the reset stage, whose registers (bank_rst_n_q at the top, rst_n in the
 bank) the balance had left out with the control ports.
+
+Second revision
+---------------
+
+Run signoff_fourth left the second revision 16 of 32 items over 30 ps (-56.5 to +30.4 ps at SS,
+-32.3 to +12.6 ps at FF). Its bank spread the port registers over 44 ps at SS (302.6 to
+346.2 ps, the first revision's over 23 ps). The late branch was that of the export registers
+behind the export head's clock gate ``u_expq.u_head_gate.u_icg``: in the second revision the
+placer put the gate at (47.8, 55.5) um, east of the tag column, where the first revision had it
+at (27.4, 54.7) um on the west side. The export registers in the west channel were then fed
+through the channel-mouth buffer ``clkchannel_8`` (BUFx4f, 58 ps edge), which the tree builder
+drove through an extra buffer of fanout 1, and came 25 to 30 ps after the rest. Each attempt
+below changed that cause; the bank figures are the port registers' arrivals on the routed bank
+at SS (the flow's extraction, one corner a session).
+
+==========  ====================================================================  ===================
+attempt     change                                                                port registers, SS
+==========  ====================================================================  ===================
+signoff_4   second revision as built (rebuilt placement and tree)                 302.6 to 346.2
+a1          bank derived from the first revision's final database, north cells    277.3 to 335.2
+            moved into the shorter core (run second_revision_derived)
+a2          clock gates of the port registers placed at the centre of the         277.8 to 321.7
+            largest group of their registers (tried on the first revision,
+            whose spread it widened from 19 ps)
+a3          channel-mouth buffers hung on their branch's driver, the extra        not routed: a gate's
+            buffer taken out                                                      net at 198 ps, 52 ps
+                                                                                  spread on global routes
+b           top: its boundary registers moved later by the latest bank's lead     see release 1.0
+            before the banks' pins are delayed (both revisions)
+==========  ====================================================================  ===================
+
+a1 routed clean and kept the logic, but the shorter north part holds the first revision's north
+cells at 83%, the legalizer has fewer places for scan flops there than there are scan flops,
+and 86 cells spilled up to 104 um into the channel, stretching 26 clock leaves. a2 moved the
+export head's gate south of the tag column in the first revision, and the east channel's export
+registers were then reached through a channel buffer behind an extra buffer, up to 28 ps after
+the mean: the side of the gate decides which channel pays the extra stage, wherever the gate
+stands. a3 took that stage out, but the clock gates then drove the channel buffers over the long
+wires themselves. Only b, which acts at the top, was kept. The bank's own clocking of its port
+registers still depends on which side of the tag column the placer puts a gate; a designed
+structure would need a buffer of its own at each channel's mouth for every gated branch, so that
+both channels pay the same stage.

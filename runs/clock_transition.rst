@@ -25,25 +25,27 @@ Changes
 What failed
 -----------
 
-=================================================  ===============================================
-trial                                              outcome
-=================================================  ===============================================
-limit set from placement on                        bank placement changed, 5,752 router markers
-far loads split off by a buffer halfway, every     the split branches came one stage later: port
-net on global routes                               registers spread 52 ps, hold repair out of
-                                                   buffers (2,976)
-far loads split by a copy of the driver, every     port registers 30 ps apart, hold repair out of
-net on global routes, the main trunk included      buffers
-copies on the routed, extracted bank               the copies' new wires reached 176 ps, hold
-                                                   -36.5 ps at SS
-drivers resized only, global routes and ECO        one gated net left at 103.4 ps routed
-=================================================  ===============================================
+=================================================  ===================  ===================  ======================================
+level                  signoff_fourth       release 1.0          worst pin, release 1.0
+                       SS / FF (ps)         SS / FF (ps)
+=====================  ===================  ===================  ======================================
+tcc_bank               181.5 / 165.3        87.5 / 82.1          ``clkbuf_leaf_4_core_clk/A``
+tcc_top                78.2 / 66.1          89.5 / 86.0          ``clkbuf_3_2__f__08465_/A``
+tcc_bank, second rev.  168.0 / 157.7        150.5 / 122.9        ``clock_slew_2_clkbuf_0__08418_/A``
+tcc_top, second rev.   84.6 / 72.2          78.2 / 70.5          ``clkbuf_leaf_14_core_clk/A``
+flat, first revision   181.5 / 165.3        89.5 / 86.0          limit 100 ps, passes
+flat, second revision  168.0 / 157.7        150.5 / 122.9        limit 100 ps, misses
+=====================  ===================  ===================  ======================================
 
-Results
--------
+Release 1.0 is run release_1_0 (layouts of commit d125566). The registers' own clock pins stay far
+below: 37.0 ps at TT in the first revision's bank (sign-off's figure). The first revision's bank
+lost little to the limit: the ECO stage closed setup at +12.8 ps and hold at +7.3 ps at FF, and
+the flat design's boundary skew stayed within 30 ps (-24.9 to +24.9 ps).
 
-Worst clock-path transition of each level on its own final layout (the flow's extraction,
-propagated clocks, one corner a session; the bank's figure is that of its ECO stage at SS). The
-flat figures are those of the clock slew script.
-
-RESULTS_TABLE
+The second revision's bank misses. On its global routes the gated net of the drain-buffer gate
+(``u_preagg.u_drain_gate.u_icg``) read 111.2 ps, and its far loads went to a copy of the net's
+driver placed at their centre, 84 um from the gate. The gate's own net then read 168.6 ps, and
+the largest gate (ICGx5) brought it to 89.8 ps on the estimate, since the copy's new wire had no
+global route yet. Routed, that wire gives 150.5 ps at the copy's input. A split has to be judged
+after its new wires are routed, or place its copy between the driver and the far loads; neither
+was tried.

@@ -135,3 +135,12 @@ on these layouts. The top's own report puts the banks' registers -7.3 to +3.4 ps
 mean clock arrival at SS, where the previous layout had +11.5 to +16.7 ps, which bears on the open
 boundary skew, but flat timing has not measured it. The bank's second revision still stitches by
 its own placement.
+
+Logic kept in repair
+--------------------
+
+The top's repair now keeps the synthesized logic in both revisions (``layout_keep_logic``: sizes,
+buffers and clones only), so that neither revision rebuilds cones on its own placement. In run
+release_1_0 (commit d125566) the second revision's top passes its frozen table with the logic
+kept (``PASS frozen 5 of 5 items passed``), and its scan shift passes on the same layouts; the
+first revision's top still meets timing (setup +20.4 ps at SS, hold +0.6 ps at FF).

@@ -12,94 +12,122 @@ block in [doc/integration.rst](doc/integration.rst).
 
 ![routed tcc_top, M6 and M7 over the four banks](doc/tcc_top_routed.png)
 
-*The routed top of run signoff_fourth (layouts of commit `c44a768`), drawn by `make top-routed-picture`.*
+*The routed top of release 1.0 (run release_1_0, layouts of commit `d125566`), drawn by `make top-routed-picture`.*
 
-**Status: the first revision is signed off as a whole**: both levels are SIGNOFF PASS (run
-signoff_fourth, layouts of commit `c44a768`) and every sign-off script of the project passes on
-the same layouts, flat timing with the 30 ps boundary-skew target included. **The second
-revision is not signed off**: its flat timing misses the boundary-skew target on 16 of 32 items,
-which stands in [signoff/pending](signoff/pending) with its cause, although both of its levels are
-SIGNOFF PASS (run signoff_fourth, layouts of commit `3058a1e`). The RTL is frozen.
+**Status: release 1.0 is commit `d125566`.** The first revision is signed off as a whole: both
+levels are SIGNOFF PASS in a clean checkout of that commit (run release_1_0), and every sign-off
+script of the project passes on the same layouts, flat timing with the 30 ps boundary-skew target
+and the 100 ps clock-path transition limit included. **The second revision is not signed off**:
+its flat boundary skew misses on 12 of 32 items, its bank's clock-path transition reaches
+150.5 ps, and its bank's logic is not the first revision's; each stands in
+[signoff/pending](signoff/pending) with its figure and cause. The RTL is frozen.
 
 ## Targets and results
 
-Figures come from run signoff_fourth ([runs/signoff_fourth.rst](runs/signoff_fourth.rst)): both
-levels of the first revision built to GDS from commit `c44a768`, signed off whole, and the
-project's own scripts run on the same final netlists and parasitics. A clean checkout of the same
-layout code rebuilt both levels with the same final DEFs. The boundary-skew closure is recorded in
-[runs/boundary_skew.rst](runs/boundary_skew.rst). Timing is at SS with 5% OCV unless noted;
-paths that touch the SRAMs rest on their typical-only views and are estimates.
+Figures come from run release_1_0 ([runs/release_1_0.rst](runs/release_1_0.rst)): both levels of
+the first revision built to GDS in a clean checkout of commit `d125566`, signed off whole with
+`--record`, and the project's own scripts run on the same final netlists and parasitics. Timing is
+at SS with 5% OCV unless noted; paths that touch the SRAMs rest on their typical-only views and
+are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| hot-flow update rate | at least 1,060 M updates/s | 1,060.4 (`FIGURE update_mups`) | bench `test=workload`, signoff_fourth (both levels) |
-| export rate on a flush | at most 2.0 cycles a record | 1.9995 (`FIGURE export_cycles_per_record`) | bench `test=workload`, signoff_fourth |
-| bank setup at SS, 943 ps | slack at least 0 | +20.4 ps func, +5,523 ps shift | signoff_fourth, tcc_bank |
-| bank hold at FF and SS | slack at least 0 | +4.1 ps FF, +16.6 ps SS | signoff_fourth, tcc_bank |
-| top setup at SS (bank by its Liberty view) | slack at least 0 | +33.8 ps func, +423 ps shift | signoff_fourth, tcc_top |
-| top hold at FF and SS | slack at least 0 | +5.2 ps FF, +27.0 ps SS | signoff_fourth, tcc_top |
-| flat timing, top with four extracted banks | slack at least 0 | setup +3.4 ps func SS; hold +4.3 ps FF | signoff_fourth, own scripts |
-| bank registers against the top's mean, flat | within 30 ps | -3.3 to +5.7 ps SS, -3.9 to +3.1 ps FF | signoff_fourth, own scripts |
-| registers across a bank boundary, flat | within 30 ps | -20.8 to +17.3 ps SS, -18.3 to +13.0 ps FF; all 32 items met | signoff_fourth, own scripts |
-| bank cells after synthesis, `DEPTH` = 10 | about 24,000 | 23,632 | signoff_fourth, tcc_bank |
-| top's own cells after synthesis | about 15,000 | 17,712 (sign-off's count) | signoff_fourth, tcc_top |
-| placed cells, all levels | about 111,000 | 112,195 | signoff_fourth, tcc_top |
-| bank utilization (own definition) | 53% at freeze | 53.01% | signoff_fourth, own scripts |
-| bank outline | at most 16,675 um2 (locked) | 75.870 x 219.780 um, 16,674.7 um2 | signoff_fourth, tcc_bank goals |
-| top outline, near 2:1 | at most 103,211 um2 (locked), channels at most 12 um | 428.544 x 240.840 um (1.78:1), 103,210.5 um2, channels 10.098 um | signoff_fourth, tcc_top goals and own scripts |
-| SLVT share | at most 25% | bank 5.8%, top 14.1% | signoff_fourth, own scripts |
-| register clock-pin slew at TT | at most 60 ps | bank 34.2 ps, top 38.0 ps | signoff_fourth |
-| static IR drop | bank 1.0%, top 2.0%, 3% together | bank 0.30%, top 1.78% VDD and 1.74% VSS, 2.08% together | signoff_fourth |
-| mutants | 26 of 30 and 14 of 20 | bank 29 and 18, top 29 and 20 | signoff_fourth |
-| line and branch coverage | 90% | bank 100% and 100%, top 99.9% and 99.7% | signoff_fourth |
-| scan | every chain shifts | 8 bank chains and 40 top chains flush | signoff_fourth, own scripts |
-| routing, DRC, LVS | no marker | both levels routed, DRC and LVS clean | signoff_fourth |
+| hot-flow update rate | at least 1,060 M updates/s | 1,060.4 (`FIGURE update_mups`) | bench `test=workload`, release_1_0 (both levels) |
+| export rate on a flush | at most 2.0 cycles a record | 1.9995 (`FIGURE export_cycles_per_record`) | bench `test=workload`, release_1_0 |
+| bank setup at SS, 943 ps | slack at least 0 | +15.6 ps func, +5,545 ps shift | release_1_0, tcc_bank |
+| bank hold at FF and SS | slack at least 0 | +7.1 ps FF, +22.9 ps SS | release_1_0, tcc_bank |
+| top setup at SS (bank by its Liberty view) | slack at least 0 | +20.4 ps func, +411 ps shift | release_1_0, tcc_top |
+| top hold at FF and SS | slack at least 0 | +0.6 ps FF, +26.3 ps SS | release_1_0, tcc_top |
+| flat timing, top with four extracted banks | slack at least 0 | setup +12.8 ps func SS; hold +3.7 ps FF | release_1_0, own scripts |
+| bank registers against the top's mean, flat | within 30 ps | -1.3 to +12.1 ps SS, +4.6 to +15.4 ps FF | release_1_0, own scripts |
+| registers across a bank boundary, flat | within 30 ps | -24.9 to +17.8 ps SS, -18.9 to +24.9 ps FF; all 32 items met | release_1_0, own scripts |
+| clock-path transition, every clock pin, flat | at most 100 ps | 89.5 ps SS, 86.0 ps FF | release_1_0, own scripts |
+| bank cells after synthesis, `DEPTH` = 10 | about 24,000 | 23,632 | release_1_0, tcc_bank |
+| top's own cells after synthesis | about 15,000 | 17,573 (sign-off's count) | release_1_0, tcc_top |
+| placed cells, all levels | about 111,000 | 112,056 | release_1_0, tcc_top |
+| bank utilization (own definition) | 53% at freeze | 53.01% | release_1_0, own scripts |
+| bank outline | at most 16,675 um2 (locked) | 75.870 x 219.780 um, 16,674.7 um2 | release_1_0, tcc_bank goals |
+| top outline, near 2:1 | at most 103,211 um2 (locked), channels at most 12 um | 428.544 x 240.840 um (1.78:1), 103,210.5 um2, channels 10.098 um | release_1_0, tcc_top goals and own scripts |
+| SLVT share | at most 25% | bank 5.0%, top 14.8% | release_1_0, own scripts |
+| register clock-pin slew at TT | at most 60 ps | bank 37.0 ps, top 46.8 ps | release_1_0 |
+| static IR drop | bank 1.0%, top 2.0%, 3% together | bank 0.30%, top 1.78% VDD and 1.74% VSS, 2.08% together | release_1_0 |
+| mutants | 26 of 30 and 14 of 20 | bank 29 and 18, top 29 and 20 | release_1_0 |
+| line and branch coverage | 90% | bank 100% and 100%, top 99.9% and 99.7% | release_1_0 |
+| scan | every chain shifts | 8 bank chains and 40 top chains flush | release_1_0, own scripts |
+| routing, DRC, LVS | no marker | both levels routed, DRC and LVS clean | release_1_0 |
 
 ### Second revision
 
 The second revision lays out the same netlists with each bank's north strip of 29 rows removed,
 sized from the first revision's measured placement (`make REVISION=2`,
-[runs/second_revision_strip.rst](runs/second_revision_strip.rst)); figures from the layouts of
-commit `3058a1e` in the working build (run signoff_fourth).
+[runs/second_revision_strip.rst](runs/second_revision_strip.rst)). The top stitches the first
+revision's scan chains in their order and keeps its logic in repair. Figures from run
+release_1_0 (second clone, commit `d125566`).
 
 | target | specification | measured |
 |---|---|---|
 | outlines | bank and top lower by the strip | bank 75.870 x 211.950 um, top 428.544 x 233.010 um (7.830 um lower) |
 | bank utilization (own definition) | 56% | 56.35% |
 | kept pins | west, east and south in place, north moved with the edge | 597 bank and 628 top signal pins, all as required (`scripts/compare_pins.py`) |
-| same netlist | frozen against the first revision | ports, pins and pin order kept (the north pins excepted), run second_revision_strip |
-| level sign-off | SIGNOFF PASS | both levels, frozen tables included; bank setup +41.2 ps SS, hold +0.8 ps FF; top setup +7.2 ps SS, hold +1.2 ps FF |
-| static IR drop | 3% together | VDD 0.28% + 1.86%, VSS 0.44% + 1.77% |
-| flat setup SS, hold FF | slack at least 0 | +9.1 ps, +4.6 ps |
-| registers across a bank boundary, flat | within 30 ps | 16 of 32 items over: -56.5 to +30.4 ps SS, -32.3 to +12.6 ps FF |
+| same netlist | frozen against the first revision | ports, pins and pin order kept at both levels (the north pins excepted); logic kept at the top (frozen table with logic PASS); the bank's logic differs (7,706 registers: its chains follow its own placement and its repair rebuilds other cones), in `signoff/pending` |
+| level sign-off | SIGNOFF PASS | bank SIGNOFF OPEN on its frozen logic, setup +32.3 ps SS, hold +3.2 ps FF; top SIGNOFF OPEN only through the bank's open row (levels), setup +28.7 ps SS, hold +8.6 ps FF |
+| clock-path transition, flat | at most 100 ps | 150.5 ps SS, 122.9 ps FF at one split clock buffer of the bank: missed, in `signoff/pending` |
+| static IR drop | 3% together | VDD 0.28% + 1.86% = 2.15%, VSS 0.44% + 1.78% = 2.22% |
+| flat setup SS, hold FF | slack at least 0 | +17.7 ps, +4.6 ps |
+| registers across a bank boundary, flat | within 30 ps | 12 of 32 items over: -49.6 to +26.9 ps SS, -31.3 to +24.4 ps FF, in `signoff/pending` |
+| scan | every chain shifts | 8 bank chains and 40 top chains flush; the top's chains are the first revision's, flop for flop |
+
+## Release 1.0
+
+Release 1.0 is commit `d125566`, built and signed off from clean checkouts in run release_1_0
+([runs/release_1_0.rst](runs/release_1_0.rst)): `make signoff` in one clone and `make REVISION=2
+signoff` in another, each level then signed off with `signoff run --record` on the same layouts
+(the make targets were called with `--release --record`, a pair that the sign-off command
+refuses). `signoff run --release` was not run; its bars are those of these runs with no open
+item, which the first revision meets and the second does not.
+
+| revision | signed off | open |
+|---|---|---|
+| first | `tcc_bank` and `tcc_top` SIGNOFF PASS, every project script passing, flat boundary skew and clock transition met | none |
+| second | no | flat boundary skew (12 of 32 items, -49.6 ps worst), the bank's clock transition (150.5 ps), the bank's frozen logic; both levels' own checks otherwise pass (bank SIGNOFF OPEN, top SIGNOFF OPEN through the bank's row) |
+
+Hand-off views, for each revision in `build/handoff/` (`make handoff`, `make REVISION=2 handoff`,
+described in [doc/integration.rst](doc/integration.rst)): the abstract LEF of each level, a
+Liberty view and a SPEF of sign-off's extraction a corner (SS, TT, FF), the constraints of each
+mode and corner with the port budgets made absolute, the final netlist and GDS, and the bank's
+pin tables. Read back in a parent that holds only `tcc_top`
+(`make handoff-readback`), the first revision's views give every port group within 2.7 ps of
+sign-off at SS and FF, and the second revision's within 1.4 ps, with no unconstrained endpoint.
 
 ## Closed and open
 
 Closed: the specification, interface, review and integration documents; the Murphi models
 (`make model`, `make model-faults`); the RTL of both levels at full size with 26 macros, frozen
-at commit `ca2bebf`; the testbench with both figures; mutants and coverage at both levels, and
-for each surviving mutant a proof, a bounded proof or its reason (specification, Cases from the
-mutant check; `make mutant-proofs`); both levels routed to GDS with scan chains, clock trees
-balanced at both corners and a scripted ECO stage; the first revision signed off as a whole
-(signoff_fourth); the project's own sign-off scripts, each seen to fail on a bad input
-(`make signoff-scripts-selftest`); the hand-off views of both revisions with their checks and
-an integrator's read-back (`make handoff`, `make handoff-readback`,
-[runs/handoff_readback.rst](runs/handoff_readback.rst)); the second revision's strip and
-frozen tables.
+at commit `ca2bebf`; the testbench with both figures, and a checker bound into the
+read-modify-write pipeline in every bench run (`make bench-checks`, broken case
+`make bench-checks-broken`); mutants and coverage at both levels, and for each surviving mutant a
+proof, a bounded proof, a checked precondition or its reason (specification, Cases from the
+mutant check); both levels routed to GDS with scan chains, clock trees balanced at both corners,
+clock paths held to 100 ps, and a scripted ECO stage; the first revision signed off as a whole
+in release 1.0; the project's own sign-off scripts, each seen to fail on a bad input (`make
+signoff-scripts-selftest`); the hand-off views with their checks and an integrator's read-back;
+the second revision's strip, its pins and its top's scan chains in the first revision's order.
 
 Open:
 
-- the second revision's flat boundary skew, 16 of 32 items over 30 ps (-56.5 ps worst, bank
-  outputs into the top's export registers), which stands in [signoff/pending](signoff/pending)
-  with its cause; the second revision is therefore not signed off;
-- `make signoff` and `make REVISION=2 signoff` were not both completed from one clean checkout
-  in this pass: the first revision's clean-checkout run rebuilt identical layouts and passed
-  every check of the bank but the record of its moved figures, and was stopped; `signoff run
-  --release` was not run;
-- two surviving mutants without a killing test or a full proof (bank 94, whose flush timing the
-  specification leaves free, and top 18), and bank 5, proved equal only over a bounded window;
-- the widest clock edge inside a bank, 181.5 ps at SS at one leaf buffer's input, where the
-  constraints set no limit.
+- the second revision's flat boundary skew, 12 of 32 items over 30 ps (-49.6 ps worst, bank
+  outputs into the top's export registers): its bank, placed and clocked anew, spreads its port
+  registers over 49.7 ps at SS, and three attempts at that cause did not keep the spread
+  ([runs/boundary_skew.rst](runs/boundary_skew.rst));
+- the second revision's clock-path transition, 150.5 ps at one clock buffer that the bank's
+  global-route repair split off ([runs/clock_transition.rst](runs/clock_transition.rst));
+- the second revision's bank logic: its scan chains follow its own placement and its repair
+  rebuilds other cones than the first revision's, since the first revision's chain order
+  overflowed its global routes and keeping the logic left the first revision's bank unroutable;
+- `signoff run --release` was not run on any level;
+- top survivor 18 and bank survivor 94 stand without a killing test (top 18's precondition is
+  now checked in every bench run), and bank 5 is proved equal only over a bounded window;
+- the first revision's top meets hold at FF by 0.6 ps only.
 
 ## Building
 
