@@ -91,7 +91,7 @@ item, which the first revision meets and the second does not.
 | first | `tcc_bank` and `tcc_top` SIGNOFF PASS, every project script passing, flat boundary skew and clock transition met | none |
 | second | no | flat boundary skew (12 of 32 items, -49.6 ps worst), the bank's clock transition (150.5 ps), the bank's frozen logic; both levels' own checks otherwise pass (bank SIGNOFF OPEN, top SIGNOFF OPEN through the bank's row) |
 
-Hand-off views, for each revision in `build/handoff/` (`make handoff`, `make REVISION=2 handoff`,
+Hand-off views, in `build/handoff/` and `build/rev2/handoff/` (`make handoff`, `make REVISION=2 handoff`,
 described in [doc/integration.rst](doc/integration.rst)): the abstract LEF of each level, a
 Liberty view and a SPEF of sign-off's extraction a corner (SS, TT, FF), the constraints of each
 mode and corner with the port budgets made absolute, the final netlist and GDS, and the bank's
