@@ -93,10 +93,10 @@ a1          bank derived from the first revision's final database, north cells  
 a2          clock gates of the port registers placed at the centre of the         277.8 to 321.7
             largest group of their registers (tried on the first revision,
             whose spread it widened from 19 ps)
-a3          channel-mouth buffers hung on their branch's driver, the extra        not routed: a gate's
-            buffer taken out                                                      net at 198 ps, 52 ps
-                                                                                  spread on global routes
-b           top: its boundary registers moved later by the latest bank's lead     see release 1.0
+a3          channel-mouth buffers hung on their branch's driver, the extra        333.8 to 375.8,
+            buffer taken out (first revision); a clock gate then drove a net      leaf means on
+            at 198 ps routed                                                      global routes
+b           top: its boundary registers moved later by the latest bank's lead     303.5 to 353.2
             before the banks' pins are delayed (both revisions)
 ==========  ====================================================================  ===================
 
@@ -107,7 +107,9 @@ export head's gate south of the tag column in the first revision, and the east c
 registers were then reached through a channel buffer behind an extra buffer, up to 28 ps after
 the mean: the side of the gate decides which channel pays the extra stage, wherever the gate
 stands. a3 took that stage out, but the clock gates then drove the channel buffers over the long
-wires themselves. Only b, which acts at the top, was kept. The bank's own clocking of its port
+wires themselves. Only b, which acts at the top, was kept: in run release_1_0 it left 12 of 32 items over 30 ps
+(-49.6 ps worst at SS, -31.3 ps at FF), against 16 (-56.5 ps) in signoff_fourth, on a second
+revision bank whose port registers spread as before. The bank's own clocking of its port
 registers still depends on which side of the tag column the placer puts a gate; a designed
 structure would need a buffer of its own at each channel's mouth for every gated branch, so that
 both channels pay the same stage.
