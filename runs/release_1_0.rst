@@ -9,9 +9,20 @@ and the sign-off command refused that pair (``SIGNOFF ERROR: CI and releases com
 the record; write it in a run of your own``), so each level was then signed off in the same
 clone on the same layouts with ``signoff run CONFIG --record``, one run at a time. The project's
 scripts ran inside the make targets; the summed drop, which reads the sign-off reports, ran once
-these existed. ``signoff run --release`` was not run: a release run compares its figures with the
-record, which these runs have just renewed, and there was no time left for a second run of each
-level in the session.
+these existed. A release run compares its figures with the committed record, so ``signoff run
+--release`` followed once these runs' figures were committed (commit 8c1278a, which changes no
+layout input), on the same layouts in the same clones, for the banks of both revisions; the tops
+were not run with ``--release`` for lack of time:
+
+::
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS tcc_bank: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   FAIL  frozen       4 of 5 items passed, 99 s
+   SIGNOFF FAIL tcc_bank-rev2 (not signed off): 28 passed; failed: frozen; not applicable: lock, antenna, rebuilt, levels, faults
+
+The second revision's bank fails at the release bars only on its open frozen logic item, as an
+open row must.
 
 First revision
 --------------

@@ -83,8 +83,9 @@ Release 1.0 is commit `d125566`, built and signed off from clean checkouts in ru
 ([runs/release_1_0.rst](runs/release_1_0.rst)): `make signoff` in one clone and `make REVISION=2
 signoff` in another, each level then signed off with `signoff run --record` on the same layouts
 (the make targets were called with `--release --record`, a pair that the sign-off command
-refuses). `signoff run --release` was not run; its bars are those of these runs with no open
-item, which the first revision meets and the second does not.
+refuses). With those figures committed, `signoff run --release` gave SIGNOFF PASS for the first
+revision's bank and SIGNOFF FAIL for the second revision's, on its open frozen logic item alone;
+the tops were not run with `--release`.
 
 | revision | signed off | open |
 |---|---|---|
@@ -124,7 +125,7 @@ Open:
 - the second revision's bank logic: its scan chains follow its own placement and its repair
   rebuilds other cones than the first revision's, since the first revision's chain order
   overflowed its global routes and keeping the logic left the first revision's bank unroutable;
-- `signoff run --release` was not run on any level;
+- `signoff run --release` was not run on the tops of either revision;
 - top survivor 18 and bank survivor 94 stand without a killing test (top 18's precondition is
   now checked in every bench run), and bank 5 is proved equal only over a bounded window;
 - the first revision's top meets hold at FF by 0.6 ps only.
