@@ -80,6 +80,8 @@ run                                     date        stage reached          WNS p
 `second_revision_scan_order`_ tcc_top   2026-12-26  ECO                    +6.2      0          +8.3 FF   0         0     6,809
 `clock_transition`_ tcc_bank            2026-12-26  ECO                    +12.8     0          +7.3 FF   0         0     --
 `boundary_skew`_ second revision a2     2026-12-26  ECO, first revision    +0.8      0          +7.4 FF   0         0     --
+`boundary_skew`_ bank chain order       2026-12-26  global route           --        --         --        221       --    --
+`boundary_skew`_ bank logic kept        2026-12-26  detailed route         --        --         --        0         2684  --
 `boundary_skew`_ second revision a3     2026-12-26  global route           --        --         --        0         --    --
 `release_1_0`_ tcc_bank                 2026-12-26  sign-off               +15.6     0          +7.1 FF   0         0     5,098
 `release_1_0`_ tcc_top                  2026-12-26  sign-off               +20.4     0          +0.6 FF   0         0     6,312

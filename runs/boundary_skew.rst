@@ -113,3 +113,23 @@ revision bank whose port registers spread as before. The bank's own clocking of 
 registers still depends on which side of the tag column the placer puts a gate; a designed
 structure would need a buffer of its own at each channel's mouth for every gated branch, so that
 both channels pay the same stage.
+
+The bank's chains and logic
+---------------------------
+
+The second revision's bank was also tried with the first revision's netlist kept register by
+register, on the same commit line as release_1_0 (working build, 2026-12-26). None was kept:
+
+=============================================  ===============================================
+trial                                          outcome
+=============================================  ===============================================
+first revision's chain order, stitched after   global route 221 gcell edges over capacity;
+global placement                               stopped
+the same order, stitched before global         global route 2 edges over capacity, a clock net
+placement (``BANK_FIRST_ORDER=1``)             at 453 ps, port-register leaves 357 to 403 ps
+repair keeping the logic in both revisions     first revision's bank: 2,684 router markers after
+(placement, tree, global route, ECO)           detailed routing; stopped
+=============================================  ===============================================
+
+The second revision's bank therefore stitches by place and repairs as before; its frozen logic
+item fails on 7,706 registers (release_1_0) and stands in signoff/pending.
