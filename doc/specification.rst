@@ -990,13 +990,13 @@ bank cell area                         3,120 um2               4,705 um2 movable
 ``DEPTH``                              8                       10
 bank outline                           74 x 176 um             75.870 x 219.780 um
 bank utilization (own figure)          53%                     53.0%
-bank utilization (sign-off figure)     78%                     75.9%
+bank utilization (sign-off figure)     78%                     76.0% (release_1_0)
 second revision strip depth d          17 rows, 4.59 um        29 rows, 7.830 um
 second revision bank utilization       56%                     56.35% (own figure,
                                                                second_revision_strip)
 second revision outlines               bank and top d lower    75.870 x 211.950 um and
                                                                428.544 x 233.010 um
-top cells (own logic)                  15,000                  17,697 after synthesis
+top cells (own logic)                  15,000                  17,573 after synthesis (release_1_0)
 top outline                            394 x 192 um            428.544 x 240.840 um
 bank clock insertion delay                                     301 ps at SS (register mean,
                                                                release_1_0)
