@@ -31,28 +31,47 @@ BANK_PLACE_OPTIONS ?= -routability_driven -routability_target_rc_metric 0.8 -rou
 BANK_EQUIV_SECONDS ?= 600
 
 BANK_SYNTH := $(BANK_DIR)/1_synth/tcc_bank.v
+# BANK_FIRST_LOGIC=1 lays the second revision out from the first revision's final logic (1_first:
+# its netlist less buffers, taps and inverter pairs, with its scan chains), starting from its places
+# (BANK_FIRST_START: incremental, loose or none), and repair keeps that logic. It is off: such banks
+# left 5,878 to 13,143 router markers (run first_logic), so the second revision's bank is
+# synthesized, placed and stitched anew.
+BANK_FIRST_LOGIC ?= 0
+BANK_FIRST_START ?= incremental
+bank_first_logic := $(and $(filter 2,$(REVISION)),$(filter 1,$(BANK_FIRST_LOGIC)))
+BANK_NETLIST := $(if $(bank_first_logic),$(BANK_DIR)/1_first/tcc_bank.v,$(BANK_SYNTH))
+# BANK_FIRST_START=press keeps every buffer but the clock tree's, and every place below the north part
+bank_first_buffers := $(and $(bank_first_logic),$(filter press,$(BANK_FIRST_START)))
 BANK_LAYOUT_ENV = FLOW_PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DESIGN=tcc_bank FLOW_BUILD=$(BANK_DIR) \
-  FLOW_THREADS=$(THREADS) FLOW_MACROS="$(BANK_MACROS)" FLOW_NETLIST=$(BANK_SYNTH) FLOW_SDC=$(BANK_SDC) \
+  FLOW_THREADS=$(THREADS) FLOW_MACROS="$(BANK_MACROS)" FLOW_NETLIST=$(BANK_NETLIST) FLOW_SDC=$(BANK_SDC) \
   BANK_UTILIZATION=$(BANK_UTILIZATION) BANK_CELL_AREA=$(BANK_CELL_AREA) BANK_TAG_FOOT=$(BANK_TAG_FOOT) \
   BANK_MOUTH_LENGTH=$(BANK_MOUTH_LENGTH) BANK_PLACE_OPTIONS="$(BANK_PLACE_OPTIONS)" \
   BANK_PLACE_DENSITY=$(BANK_PLACE_DENSITY) BANK_SCAN_CHAINS=$(BANK_SCAN_CHAINS) FLOW_REVISION=$(REVISION) \
   BANK_STRIP_MARGIN=$(BANK_STRIP_MARGIN) FLOW_FIRST_FLOORPLAN=$(FIRST_BUILD)/tcc_bank/2_floorplan.def \
-  FLOW_FIRST_PLACEMENT=$(FIRST_BUILD)/tcc_bank/5_3_place.def
+  FLOW_FIRST_PLACEMENT=$(FIRST_BUILD)/tcc_bank/5_3_place.def BANK_KEEP_LOGIC=$(if $(bank_first_logic),1,0) \
+  BANK_FIRST_BUFFERS=$(if $(bank_first_buffers),1,0)
 
 $(BANK_DIR)/settings/synth.txt: FORCE
 	$(call settings,DEPTH=$(DEPTH) VTS=$(ASAP7_VTS) DONT_USE=$(DONT_USE) THREADS=$(THREADS))
 $(BANK_DIR)/settings/floorplan.txt: FORCE
 	$(call settings,REVISION=$(REVISION) UTILIZATION=$(BANK_UTILIZATION) CELL_AREA=$(BANK_CELL_AREA) TAG_FOOT=$(BANK_TAG_FOOT) MOUTH=$(BANK_MOUTH_LENGTH) STRIP_MARGIN=$(BANK_STRIP_MARGIN))
 $(BANK_DIR)/settings/place.txt: FORCE
-	$(call settings,DENSITY=$(BANK_PLACE_DENSITY) CHAINS=$(BANK_SCAN_CHAINS) OPTIONS=$(BANK_PLACE_OPTIONS))
+	$(call settings,DENSITY=$(BANK_PLACE_DENSITY) CHAINS=$(BANK_SCAN_CHAINS) OPTIONS=$(BANK_PLACE_OPTIONS)$(if $(bank_first_logic), FIRST_LOGIC START=$(BANK_FIRST_START)))
 
 # 1 synthesis, in the second revision the first revision's netlist
 ifeq ($(REVISION),2)
 $(eval $(call first_revision_netlist,tcc_bank))
-# the strip is sized from the first revision's placement, the pins come from its floorplan and the
-# scan chains from its stitched layout, all brought up to date there first
-$(FIRST_BUILD)/tcc_bank/5_3_place.def $(FIRST_BUILD)/tcc_bank/5_2_scan_stitch.def $(FIRST_BUILD)/tcc_bank/2_floorplan.def &: FORCE
-	$(MAKE) --no-print-directory REVISION=1 $(FIRST_BUILD)/tcc_bank/5_3_place.def
+# the strip is sized from the first revision's placement, the pins come from its floorplan, and the
+# logic, scan chains and places from its final layout, all brought up to date there first
+$(FIRST_BUILD)/tcc_bank/5_3_place.def $(FIRST_BUILD)/tcc_bank/2_floorplan.def $(FIRST_BUILD)/tcc_bank/final.def \
+    $(FIRST_BUILD)/tcc_bank/final.v &: FORCE
+	$(MAKE) --no-print-directory REVISION=1 $(FIRST_BUILD)/tcc_bank/5_3_place.def $(FIRST_BUILD)/tcc_bank/final.def
+# the first revision's final netlist less its buffers, taps and inverter pairs
+$(BANK_DIR)/1_first/tcc_bank.v: $(call hashes,$(FIRST_BUILD)/tcc_bank/final.v $(FIRST_BUILD)/tcc_bank/final.def flow/bank/first_logic.py) \
+    $(BANK_DIR)/settings/place.txt
+	@mkdir -p $(@D) $(BANK_LOGS)
+	$(PYTHON) flow/bank/first_logic.py $(FIRST_BUILD)/tcc_bank/final.v $@ $(if $(bank_first_buffers),--keep-buffers $(FIRST_BUILD)/tcc_bank/final.def) > $(BANK_LOGS)/1_first.log 2>&1 || { cat $(BANK_LOGS)/1_first.log; exit 1; }
+	@cat $(BANK_LOGS)/1_first.log
 else
 $(BANK_SYNTH): $(call hashes,$(BANK_RTL) $(BANK_SDC) tools/synth.tcl) $(BANK_DIR)/settings/synth.txt
 	@rm -rf $(BANK_DIR)/1_synth
@@ -68,23 +87,22 @@ $(BANK_DIR)/synth.v: $(BANK_SYNTH)
 # 2 floorplan, 3 power grid, 4 scan swap, 5 placement
 bank_stage_inputs = $(call hashes,$(BANK_SDC) $(FLOW_COMMON) $(LAYOUT_HOOKS) flow/bank/$(1).tcl $(2))
 
-$(BANK_DIR)/2_floorplan.def $(BANK_DIR)/floorplan.settings &: $(call bank_stage_inputs,floorplan,$(BANK_SYNTH)) $(BANK_DIR)/settings/floorplan.txt \
+$(BANK_DIR)/2_floorplan.def $(BANK_DIR)/floorplan.settings &: $(call bank_stage_inputs,floorplan,$(BANK_NETLIST)) $(BANK_DIR)/settings/floorplan.txt \
     $(if $(filter 2,$(REVISION)),$(call hashes,$(FIRST_BUILD)/tcc_bank/5_3_place.def $(FIRST_BUILD)/tcc_bank/2_floorplan.def))
 	$(call timed,$(BANK_LOGS),2_floorplan) env $(BANK_LAYOUT_ENV) $(call run_layout,flow/bank/floorplan.tcl,$(BANK_LOGS)/2_floorplan.log)
 $(BANK_DIR)/3_pdn.def: $(call bank_stage_inputs,pdn,$(BANK_DIR)/2_floorplan.def)
 	$(call timed,$(BANK_LOGS),3_pdn) env $(BANK_LAYOUT_ENV) $(call run_layout,flow/bank/pdn.tcl,$(BANK_LOGS)/3_pdn.log)
-# BANK_FIRST_ORDER=1 stitches the second revision's chains in the first revision's order, before
-# global placement. It is off: the second revision's bank then overflowed its global routes (run
-# boundary_skew), so its chains are stitched by place.
-BANK_FIRST_ORDER ?= 0
-bank_first_stitch = $(if $(filter 2,$(REVISION)),$(if $(filter 1,$(BANK_FIRST_ORDER)),$(FIRST_BUILD)/tcc_bank/5_2_scan_stitch.def))
-$(BANK_DIR)/4_scan_swap.def: $(call bank_stage_inputs,scan_swap,$(BANK_DIR)/3_pdn.def $(bank_first_stitch))
-	$(call timed,$(BANK_LOGS),4_scan_swap) env $(BANK_LAYOUT_ENV) FLOW_FIRST_STITCH=$(or $(bank_first_stitch),none) \
-	  $(call run_layout,flow/bank/scan_swap.tcl,$(BANK_LOGS)/4_scan_swap.log)
-$(BANK_DIR)/5_1_global_place.def: $(call bank_stage_inputs,global_place,$(BANK_DIR)/4_scan_swap.def) $(BANK_DIR)/settings/place.txt
-	$(call timed,$(BANK_LOGS),5_1_global_place) env $(BANK_LAYOUT_ENV) $(call run_layout,flow/bank/global_place.tcl,$(BANK_LOGS)/5_1_global_place.log)
-$(BANK_DIR)/5_2_scan_stitch.def: $(call bank_stage_inputs,scan_stitch,$(BANK_DIR)/5_1_global_place.def $(bank_first_stitch))
-	$(call timed,$(BANK_LOGS),5_2_scan_stitch) env $(BANK_LAYOUT_ENV) FLOW_FIRST_STITCH=$(or $(bank_first_stitch),none) \
+# With BANK_FIRST_LOGIC=1 the netlist holds the first revision's chains, and its cells start from
+# their places in the first revision's final layout (FLOW_FIRST_FINAL), the north part pressed into
+# the shorter core.
+bank_first_final = $(if $(bank_first_logic),$(FIRST_BUILD)/tcc_bank/final.def)
+$(BANK_DIR)/4_scan_swap.def: $(call bank_stage_inputs,scan_swap,$(BANK_DIR)/3_pdn.def)
+	$(call timed,$(BANK_LOGS),4_scan_swap) env $(BANK_LAYOUT_ENV) $(call run_layout,flow/bank/scan_swap.tcl,$(BANK_LOGS)/4_scan_swap.log)
+$(BANK_DIR)/5_1_global_place.def: $(call bank_stage_inputs,global_place,$(BANK_DIR)/4_scan_swap.def $(bank_first_final)) $(BANK_DIR)/settings/place.txt
+	$(call timed,$(BANK_LOGS),5_1_global_place) env $(BANK_LAYOUT_ENV) FLOW_FIRST_FINAL=$(or $(bank_first_final),none) BANK_FIRST_START=$(BANK_FIRST_START) \
+	  $(call run_layout,flow/bank/global_place.tcl,$(BANK_LOGS)/5_1_global_place.log)
+$(BANK_DIR)/5_2_scan_stitch.def: $(call bank_stage_inputs,scan_stitch,$(BANK_DIR)/5_1_global_place.def)
+	$(call timed,$(BANK_LOGS),5_2_scan_stitch) env $(BANK_LAYOUT_ENV) \
 	  $(call run_layout,flow/bank/scan_stitch.tcl,$(BANK_LOGS)/5_2_scan_stitch.log)
 $(BANK_DIR)/5_3_place.def: $(call bank_stage_inputs,detail_place,$(BANK_DIR)/5_2_scan_stitch.def)
 	$(call timed,$(BANK_LOGS),5_3_place) env $(BANK_LAYOUT_ENV) $(call run_layout,flow/bank/detail_place.tcl,$(BANK_LOGS)/5_3_place.log)

@@ -1,6 +1,8 @@
 source [file dirname [info script]]/../common/setup.tcl
 flow_stage_start
 flow_load 5_3_place
+# a bank laid out from the first revision's logic (BANK_FIRST_LOGIC) keeps it: sizes, buffers and clones only
+if {[flow_env BANK_KEEP_LOGIC 0]} { source [flow_env FLOW_HOOKS]; layout_keep_logic }
 set_dont_use $flow_dont_use
 set block [ord::get_db_block]
 set out $flow_build/7_cts

@@ -2,6 +2,8 @@ source [file dirname [info script]]/../common/setup.tcl
 flow_stage_start
 set ::clock_tree_built 1
 flow_load 8_global_route
+# a bank laid out from the first revision's logic (BANK_FIRST_LOGIC) keeps it: sizes, buffers and clones only
+if {[flow_env BANK_KEEP_LOGIC 0]} { source [flow_env FLOW_HOOKS]; layout_keep_logic }
 set_propagated_clock [all_clocks]
 set out $flow_build/9_detail_route
 file mkdir $out

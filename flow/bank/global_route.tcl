@@ -4,6 +4,8 @@ source [flow_env FLOW_HOOKS]
 flow_stage_start
 set ::clock_tree_built 1
 flow_load 7_cts
+# a bank laid out from the first revision's logic (BANK_FIRST_LOGIC) keeps it: sizes, buffers and clones only
+if {[flow_env BANK_KEEP_LOGIC 0]} { layout_keep_logic }
 set_propagated_clock [all_clocks]
 set_dont_use $flow_dont_use
 set out $flow_build/8_global_route

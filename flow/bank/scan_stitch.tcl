@@ -3,12 +3,14 @@ source [file dirname [info script]]/../common/scan.tcl
 flow_stage_start
 flow_load 5_1_global_place
 
-# The second revision's chains were stitched before placement (scan_swap.tcl).
-set first [flow_env FLOW_FIRST_STITCH none]
-if {$first ne "none"} {
-  set lengths [lmap {port names} [scan_read_chains $flow_build/4_scan_swap.def scan_in scan_out] { llength $names }]
-  puts "scan_stitch: chains of $first"
-  puts "scan_stitch: [tcl::mathop::+ {*}$lengths] flops in [llength $lengths] chains of [join $lengths { }]"
+# A bank laid out from the first revision's final logic (BANK_FIRST_LOGIC) keeps its chains.
+if {[flow_env BANK_KEEP_LOGIC 0]} {
+  set flops 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set si [[$inst getMaster] findMTerm SI]
+    if {$si ne "NULL" && [[$inst findITerm SI] getNet] ne "NULL"} { incr flops }
+  }
+  puts "scan_stitch: $flops flops in the first revision's chains, kept"
 } else {
   set lengths [scan_stitch [flow_env BANK_SCAN_CHAINS 8] scan_in scan_out [flow_env FLOW_SCAN_AVOID_LAST {*.stage1*}]]
 }

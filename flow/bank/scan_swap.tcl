@@ -3,16 +3,11 @@ source [file dirname [info script]]/../common/scan.tcl
 flow_stage_start
 flow_load 3_pdn
 
-scan_swap scan_en
-
-# The second revision's chains are the first revision's, flop for flop and in the same order. They
-# are stitched here, ahead of global placement, so that the placer sees them: stitched behind it,
-# on flops placed elsewhere than in the first revision, they overflowed 221 gcell edges.
-set first [flow_env FLOW_FIRST_STITCH none]
-if {$first ne "none"} {
-  set lengths [scan_stitch_chains [scan_read_chains $first scan_in scan_out] scan_in scan_out \
-    [flow_env FLOW_SCAN_AVOID_LAST {*.stage1*}]]
-  puts "scan_swap: [llength $lengths] chains of $first stitched"
+# A bank laid out from the first revision's final logic (BANK_FIRST_LOGIC) is scanned and
+# stitched already: nothing is swapped there.
+set swapped [scan_swap scan_en]
+if {[flow_env BANK_KEEP_LOGIC 0] && $swapped != 0} {
+  error "scan_swap: $swapped flip-flops swapped in the first revision's scanned netlist"
 }
 global_connect
 checks_supplies $flow_build/4_scan_swap
