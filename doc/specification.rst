@@ -959,10 +959,13 @@ change), so that the top's second revision is the first revision's netlist
 register by register and one set of its test patterns serves both. The bank's
 second revision stitches its chains by place and its repair rebuilds cones of
 logic on its own placement. Stitched in the first revision's order, after
-global placement or before it, its global routes overflowed
-(``BANK_FIRST_ORDER=1``), and keeping the logic through the bank's placement
-repair left the first revision's bank with 2,684 router markers (run
-boundary_skew), so the banks of the two revisions need their own patterns.
+global placement or before it, its global routes overflowed, and keeping the
+logic through the bank's placement repair left the first revision's bank with
+2,684 router markers (run boundary_skew). Laid out from the first revision's
+whole final logic (``BANK_FIRST_LOGIC=1``, its chains included), the bank kept
+that logic register by register but left 5,878 to 13,143 router markers, from
+every placement start tried (run first_logic). The banks of the two revisions
+therefore need their own patterns.
 ``scripts/compare_pins.py`` holds the final DEF of each level to the first
 revision's: signal pins on the west, east and south edges must be equal in
 layer, shape and place, and north ones equal but for the lower edge. Supply

@@ -126,10 +126,13 @@ trial                                          outcome
 first revision's chain order, stitched after   global route 221 gcell edges over capacity;
 global placement                               stopped
 the same order, stitched before global         global route 2 edges over capacity, a clock net
-placement (``BANK_FIRST_ORDER=1``)             at 453 ps, port-register leaves 357 to 403 ps
+placement (an option since replaced by         at 453 ps, port-register leaves 357 to 403 ps
+``BANK_FIRST_LOGIC``, run first_logic)
 repair keeping the logic in both revisions     first revision's bank: 2,684 router markers after
 (placement, tree, global route, ECO)           detailed routing; stopped
 =============================================  ===============================================
 
 The second revision's bank therefore stitches by place and repairs as before; its frozen logic
-item fails on 7,706 registers (release_1_0) and stands in signoff/pending.
+item fails on 7,706 registers (release_1_0) and stands in signoff/pending. Run first_logic laid the
+bank out from the first revision's whole final logic, chains included: the logic item passed, but
+no such bank routed.
