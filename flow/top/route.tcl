@@ -28,6 +28,17 @@ close $summary
 
 # detailed route
 detailed_route -output_drc $reports/7_route_drc.rpt -verbose 1
+# A route that does not close goes on in further calls, each with a seed of its own (the channel
+# under the fourth bank, where the bank's bus runs to the export queue, is the crowded place); the
+# stage stops where markers remain.
+set violations [flow_route_violations $reports/7_route_drc.rpt]
+for {set call 1} {$violations > 0 && $call <= 2} {incr call} {
+  puts "route: $violations router violations, routed again"
+  detailed_route -output_drc $reports/7_route_drc.rpt -or_seed $call -verbose 1
+  set violations [flow_route_violations $reports/7_route_drc.rpt]
+}
+puts "route: $violations router violations"
+if {$violations > 0} { error "route: $violations router violations left" }
 set antennas [check_antennas -report_file $reports/7_antenna.rpt]
 puts "route: $antennas antenna violations"
 
