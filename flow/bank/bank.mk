@@ -96,15 +96,10 @@ $(BANK_DIR)/3_pdn.def: $(call bank_stage_inputs,pdn,$(BANK_DIR)/2_floorplan.def)
 # their places in the first revision's final layout (FLOW_FIRST_FINAL), the north part pressed into
 # the shorter core.
 bank_first_final = $(if $(bank_first_logic),$(FIRST_BUILD)/tcc_bank/final.def)
-# the second revision's clock gates go where the first revision's final layout has them
-bank_first_gates = $(if $(filter 2,$(REVISION)),$(if $(bank_first_logic),,$(FIRST_BUILD)/tcc_bank/final.def))
 $(BANK_DIR)/4_scan_swap.def: $(call bank_stage_inputs,scan_swap,$(BANK_DIR)/3_pdn.def)
 	$(call timed,$(BANK_LOGS),4_scan_swap) env $(BANK_LAYOUT_ENV) $(call run_layout,flow/bank/scan_swap.tcl,$(BANK_LOGS)/4_scan_swap.log)
-$(BANK_DIR)/5_1_global_place.def: $(call bank_stage_inputs,global_place,$(BANK_DIR)/4_scan_swap.def $(bank_first_final) $(bank_first_gates) \
-    $(if $(filter 2,$(REVISION)),flow/bank/first_places.tcl)) \
-    $(BANK_DIR)/settings/place.txt
+$(BANK_DIR)/5_1_global_place.def: $(call bank_stage_inputs,global_place,$(BANK_DIR)/4_scan_swap.def $(bank_first_final)) $(BANK_DIR)/settings/place.txt
 	$(call timed,$(BANK_LOGS),5_1_global_place) env $(BANK_LAYOUT_ENV) FLOW_FIRST_FINAL=$(or $(bank_first_final),none) BANK_FIRST_START=$(BANK_FIRST_START) \
-	  FLOW_FIRST_GATES=$(or $(bank_first_gates),none) \
 	  $(call run_layout,flow/bank/global_place.tcl,$(BANK_LOGS)/5_1_global_place.log)
 $(BANK_DIR)/5_2_scan_stitch.def: $(call bank_stage_inputs,scan_stitch,$(BANK_DIR)/5_1_global_place.def)
 	$(call timed,$(BANK_LOGS),5_2_scan_stitch) env $(BANK_LAYOUT_ENV) \

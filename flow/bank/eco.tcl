@@ -46,9 +46,8 @@ if {$setup_missed || $hold_missed || $rules_missed} {
 }
 slack_summary after
 
-# clock edges over the constraints' limit on the extracted wires: drivers made larger, or moved
-# between their driver and their loads where the largest is not enough, and the changed nets
-# routed again
+# clock edges over the constraints' limit on the extracted wires: drivers made larger, and the
+# changed nets routed again
 set clock_limit [clock_slew_limit]
 set clock_over 0
 foreach net [clock_nets] { if {[clock_net_slew $net] > $clock_limit} { incr clock_over } }
@@ -56,7 +55,7 @@ puts "eco: $clock_over clock nets over the $clock_limit ps clock slew limit"
 if {$clock_over} {
   remove_fillers
   global_route -start_incremental
-  repair_clock_slew [expr {0.95 * $clock_limit}] eco 0 2 1
+  repair_clock_slew [expr {0.95 * $clock_limit}] eco
   detailed_placement
   global_route -end_incremental -allow_congestion
   detailed_route -output_drc $out/clock_slew_drc.rpt -verbose 1
@@ -70,19 +69,6 @@ if {$clock_over} {
   write_spef $spef
   read_spef $spef
   slack_summary "after clock slew"
-  # a moved or larger clock driver shifts its registers: their misses are repaired as above
-  if {[worst_slack -max] < 0 || [worst_slack -min] < 0} {
-    remove_fillers
-    layout_repair_routed [flow_env BANK_ECO_ROUNDS 3] 0 2 $flow_platform/rcx_patterns.rules
-    filler_placement $fillers
-    global_connect
-    check_placement -verbose
-    extract_parasitics
-    set spef $out/eco_clock_repair.spef
-    write_spef $spef
-    read_spef $spef
-    slack_summary "after clock slew and repair"
-  }
 }
 set clock_worst 0.0
 foreach net [clock_nets] { set clock_worst [expr {max($clock_worst, [clock_net_slew $net])}] }

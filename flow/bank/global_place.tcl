@@ -7,11 +7,6 @@ set_dont_use $flow_dont_use
 set options [flow_env BANK_PLACE_OPTIONS none]
 if {$options eq "none"} { set options {} }
 
-# the first revision's places, for the second revision (flow/bank/first_places.tcl)
-set first [flow_env FLOW_FIRST_FINAL none]
-set gates [flow_env FLOW_FIRST_GATES none]
-if {$first ne "none" || $gates ne "none"} { source [file dirname [info script]]/first_places.tcl }
-
 # A second-revision bank laid out from the first revision's final logic (BANK_FIRST_LOGIC) may start
 # where the first revision's final layout has its cells (BANK_FIRST_START): below the macros' top and
 # halo every cell keeps its place, and the north part above it is pressed into the shorter core in
@@ -20,13 +15,36 @@ if {$first ne "none" || $gates ne "none"} { source [file dirname [info script]]/
 # scan links stay short and the clock gates stay on their side of the tag column. Repair keeps the
 # first revision's logic. None of these routed (run first_logic), so the option is off.
 if {[flow_env BANK_KEEP_LOGIC 0]} { source [flow_env FLOW_HOOKS]; layout_keep_logic }
+set first [flow_env FLOW_FIRST_FINAL none]
 set start [flow_env BANK_FIRST_START incremental]
 if {$first ne "none" && $start ne "none"} {
   set block [ord::get_db_block]
-  set places [first_places $first]
-  set cut $::first_cut
-  set scale $::first_scale
   set dbu [$block getDbUnitsPerMicron]
+  set halo [expr {round(1.08 * $dbu)}]
+  set cut 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { set cut [expr {max($cut, [[$inst getBBox] yMax] + $halo)}] }
+  }
+  set core [$block getCoreArea]
+  set top [$core yMax]
+
+  set stream [open $first]
+  set text [read $stream]
+  close $stream
+  if {![regexp {\nDIEAREA \( 0 0 \) \( (\d+) (\d+) \) ;} $text -> first_width first_height]} {
+    error "global_place: no outline in $first"
+  }
+  if {![regexp {\nCOMPONENTS \d+ ;(.*?)\nEND COMPONENTS} $text -> components]} {
+    error "global_place: no components in $first"
+  }
+  # the first revision's core ends as far below its die's top as the second's
+  set first_top [expr {$first_height - ([[$block getDieArea] yMax] - $top)}]
+  set scale [expr {double($top - $cut) / ($first_top - $cut)}]
+
+  set places [dict create]
+  foreach {-> name x y orient} [regexp -all -inline {\n\s*- (\S+) \S+[^;]*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)} $components] {
+    dict set places $name [list $x $y [dict get {N R0 S R180 FN MY FS MX W R90 E R270 FW MX90 FE MY90} $orient]]
+  }
   set placed 0
   set pressed 0
   set missing {}
@@ -35,8 +53,14 @@ if {$first ne "none" && $start ne "none"} {
     if {[$master isBlock] || [$inst getPlacementStatus] in {FIRM LOCKED FIXED COVER}} continue
     set name [$inst getName]
     if {![dict exists $places $name]} { lappend missing $name; continue }
-    first_place $inst $places
-    if {[lindex [inst_center $inst] 1] > $cut} { incr pressed }
+    lassign [dict get $places $name] x y orient
+    $inst setOrient $orient
+    if {$y + [$master getHeight] / 2 > $cut} {
+      set y [expr {round($cut + ($y + [$master getHeight] / 2 - $cut) * $scale - [$master getHeight] / 2)}]
+      incr pressed
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
     incr placed
   }
   if {[llength $missing]} {
@@ -65,14 +89,9 @@ if {$first ne "none" && $start ne "none"} {
   global_placement -timing_driven -density [flow_env BANK_PLACE_DENSITY 0.62] -random_seed 1 {*}$options
 }
 
-# the second revision's clock gates at the first revision's places, held while the rest is legalized
-set held {}
-if {$gates ne "none"} { set held [first_gates $gates] }
-
 # legal sites, so that the chains are stitched by true places and the
 # checkpoint can be held to the floorplan
 detailed_placement
-foreach inst $held { $inst setPlacementStatus PLACED }
 check_placement
 
 flow_save 5_1_global_place

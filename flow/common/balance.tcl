@@ -288,14 +288,11 @@ proc inst_center {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-set clock_copy_reach 20.0
-set clock_copy_hop 40.0
-proc repair_clock_slew {limit label {split 0} {passes 2} {move 0}} {
+proc repair_clock_slew {limit label {split 0} {passes 2}} {
   set block [ord::get_db_block]
   set sizes {4f 6f 8 12f 16f 24}
   set resized 0
   set copied 0
-  set moved 0
   for {set pass 0} {$pass < $passes} {incr pass} {
     set changed 0
     foreach net [clock_nets] {
@@ -346,36 +343,10 @@ proc repair_clock_slew {limit label {split 0} {passes 2} {move 0}} {
         if {![llength $far]} continue
         set x [expr {$x / [llength $far]}]
         set y [expr {$y / [llength $far]}]
-        # A clock gate drives the copy's input as well, and no larger gate than ICGx5 exists: where
-        # the copy would stand further than clock_copy_reach from the gate, feed buffers on the way
-        # to the loads, the first at that reach and the others clock_copy_hop apart, drive the
-        # copy's input in the gate's place.
-        set source [[$inst findITerm A] getNet]
-        set parent [$source getFirstOutput]
-        if {$parent ne "NULL" && [string match ICG* [[[$parent getInst] getMaster] getName]]} {
-          lassign [inst_center [$parent getInst]] gate_x gate_y
-          set dbu [$block getDbUnitsPerMicron]
-          set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
-          set along [expr {$::clock_copy_reach * $dbu}]
-          set feeds 0
-          while {$along < $distance - 0.5 * $::clock_copy_hop * $dbu} {
-            set name clock_feed_[expr {$copied + 1}]_[incr feeds]_[$inst getName]
-            set feed [odb::dbInst_create $block [$inst getMaster] $name]
-            set feed_net [odb::dbNet_create $block ${name}_clk]
-            $feed_net setSigType CLOCK
-            [$feed findITerm A] connect $source
-            [$feed findITerm Y] connect $feed_net
-            $feed setLocation [expr {round($gate_x + ($x - $gate_x) * $along / $distance)}] \
-              [expr {round($gate_y + ($y - $gate_y) * $along / $distance)}]
-            $feed setPlacementStatus PLACED
-            set source $feed_net
-            set along [expr {$along + $::clock_copy_hop * $dbu}]
-          }
-        }
         set copy [odb::dbInst_create $block [$inst getMaster] clock_slew_[incr copied]_[$inst getName]]
         set copy_net [odb::dbNet_create $block clock_slew_[set copied]_[$net getName]]
         $copy_net setSigType CLOCK
-        [$copy findITerm A] connect $source
+        [$copy findITerm A] connect [[$inst findITerm A] getNet]
         [$copy findITerm Y] connect $copy_net
         foreach iterm $far {
           $iterm disconnect
@@ -385,42 +356,12 @@ proc repair_clock_slew {limit label {split 0} {passes 2} {move 0}} {
         $copy setPlacementStatus PLACED
         set slew [clock_net_slew $net]
       }
-      # With move, a buffer that stays over the limit at its largest size is moved halfway
-      # between the driver of its input and its loads, so that neither of its two nets has to run
-      # the whole way (a net round the tag column's end, say). Only in the first pass, whose
-      # parasitics are those of the routed wires, and never a buffer that the flow keeps in place
-      # (the channel-mouth buffers).
-      if {$move && $pass == 0 && !$split && $buffer && !$kept && $slew > $limit} {
-        set upstream [[[$inst findITerm A] getNet] getFirstOutput]
-        set x 0
-        set y 0
-        set loads 0
-        foreach iterm [$net getITerms] {
-          if {[$iterm getIoType] ne "INPUT"} continue
-          lassign [inst_center [$iterm getInst]] load_x load_y
-          incr x $load_x
-          incr y $load_y
-          incr loads
-        }
-        if {$upstream ne "NULL" && $loads} {
-          lassign [inst_center [$upstream getInst]] up_x up_y
-          lassign [inst_center $inst] old_x old_y
-          set box [$inst getBBox]
-          set new_x [expr {round(($up_x + $x / $loads) / 2.0 - ([$box xMax] - [$box xMin]) / 2.0)}]
-          set new_y [expr {round(($up_y + $y / $loads) / 2.0 - ([$box yMax] - [$box yMin]) / 2.0)}]
-          if {abs($new_x - [[$inst getBBox] xMin]) + abs($new_y - [[$inst getBBox] yMin]) < 1000} continue
-          $inst setLocation $new_x $new_y
-          puts [format "%s: clock buffer %s moved from (%.1f, %.1f) to (%.1f, %.1f) um, between its driver and its loads" \
-            $label [$inst getName] [expr {$old_x / 1000.0}] [expr {$old_y / 1000.0}] [expr {$new_x / 1000.0}] [expr {$new_y / 1000.0}]]
-          incr moved
-        }
-      }
       puts [format "%s: clock net %s from %.1f to %.1f ps at its loads" $label [$net getName] $before $slew]
       incr changed
     }
     if {!$changed} break
     global_connect
   }
-  puts "$label: $resized clock drivers resized, $copied copied and $moved moved for the $limit ps clock slew limit"
-  return [expr {$resized + $copied + $moved}]
+  puts "$label: $resized clock drivers resized and $copied copied for the $limit ps clock slew limit"
+  return [expr {$resized + $copied}]
 }
