@@ -83,6 +83,7 @@ run                                     date        stage reached          WNS p
 `boundary_skew`_ bank chain order       2026-12-26  global route           --        --         --        221       --      --
 `boundary_skew`_ bank logic kept        2026-12-26  detailed route         --        --         --        0         2684    --
 `boundary_skew`_ second revision a3     2026-12-26  global route           --        --         --        0         --      --
+`boundary_skew`_ second revision c      2026-12-26  flat, own scripts      -42.0     -106.1     +4.4 FF   --        0       --
 `release_1_0`_ tcc_bank                 2026-12-26  sign-off               +15.6     0          +7.1 FF   0         0       5,098
 `release_1_0`_ tcc_top                  2026-12-26  sign-off               +20.4     0          +0.6 FF   0         0       6,312
 `release_1_0`_ first revision           2026-12-26  flat, own scripts      +12.8     0          +3.7 FF   --        --      --

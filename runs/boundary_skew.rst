@@ -98,6 +98,9 @@ a3          channel-mouth buffers hung on their branch's driver, the extra      
             at 198 ps routed                                                      global routes
 b           top: its boundary registers moved later by the latest bank's lead     303.5 to 353.2
             before the banks' pins are delayed (both revisions)
+c           clock gates held at the first revision's final places, feed buffers   spread 29.2 (flat,
+            from a gate toward far loads, an over-limit clock buffer moved in     516.5 to 545.8 in
+            the ECO, repair after the ECO's clock-slew step (commit 71838bf)      u_bank0)
 ==========  ====================================================================  ===================
 
 a1 routed clean and kept the logic, but the shorter north part holds the first revision's north
@@ -109,7 +112,8 @@ the mean: the side of the gate decides which channel pays the extra stage, where
 stands. a3 took that stage out, but the clock gates then drove the channel buffers over the long
 wires themselves. Only b, which acts at the top, was kept: in run release_1_0 it left 12 of 32 items over 30 ps
 (-49.6 ps worst at SS, -31.3 ps at FF), against 16 (-56.5 ps) in signoff_fourth, on a second
-revision bank whose port registers spread as before. The bank's own clocking of its port
+revision bank whose port registers spread as before. Attempt c (run second_revision_gates below) was
+not kept either. The bank's own clocking of its port
 registers still depends on which side of the tag column the placer puts a gate; a designed
 structure would need a buffer of its own at each channel's mouth for every gated branch, so that
 both channels pay the same stage.
@@ -136,3 +140,40 @@ The second revision's bank therefore stitches by place and repairs as before; it
 item fails on 7,706 registers (release_1_0) and stands in signoff/pending. Run first_logic laid the
 bank out from the first revision's whole final logic, chains included: the logic item passed, but
 no such bank routed.
+
+Attempt c: the clock gates at the first revision's places
+---------------------------------------------------------
+
+Run second_revision_gates built both revisions in a clean checkout of commit 71838bf, whose
+second-revision bank placed every clock gate where the first revision's final layout has it (the
+north part pressed into the shorter core, the gates below the macros' top held while the rest
+was legalized), fed far loads of a gate through buffers every 40 um, moved a clock buffer still
+over the limit at its largest size halfway toward its loads in the ECO, and repaired timing again
+after the ECO's clock-slew step. The first revision's final DEFs kept run release_1_0's MD5 sums.
+Figures from the project's flat scripts on that checkout's second-revision layouts, and from
+``scripts/diagnostics/boundary_clocks.tcl`` (func mode, ps, late arrivals):
+
+==========================================  ===============================  ===============================
+figure                                      release_1_0                      second_revision_gates
+==========================================  ===============================  ===============================
+bank port registers, SS                     303.5 to 353.2 bank alone        516.5 to 545.8 flat
+                                            (spread 49.7)                    (spread 29.2)
+bank port registers, flat, FF               --                               330.4 to 350.3 (spread 19.9)
+top boundary registers, flat, SS            --                               518.3 to 588.7 (spread 49.6 to
+                                                                             70.3 by bank)
+boundary skew, items over 30 ps             12 of 32 (-49.6 ps worst)        22 of 32 (-47.5 to +44.5 SS,
+                                                                             -45.5 to +38.6 FF)
+flat setup SS, hold FF                      +17.7, +4.6 ps                   -42.0 ps (TNS -106.1), +4.4 ps
+worst clock-path transition, flat           150.5 ps SS (bank)               134.3 ps SS, 133.4 ps FF at the
+                                                                             top's ``clkbuf_leaf_0_core_clk/A``
+bank ECO: setup SS, hold FF, clock slew     --                               +1.5, +6.1, 103.1 ps
+==========================================  ===============================  ===============================
+
+The bank's port registers came within 30 ps of each other, as intended, but the top, whose tree
+is built anew against the new bank views, spread its own boundary registers over 50 to 70 ps at
+SS and left one leaf buffer's input at 134.3 ps, which its own ECO had not seen over the limit.
+Inputs into the banks then missed both ways (walk-queue slots 44 ps early, steering registers
+44 ps late), and flat setup missed by 42.0 ps. The change was taken out again (commit 778be9d);
+release 1.0 keeps the second revision of run release_1_0. What limits the item is now the top's
+own boundary spread as much as the bank's: the top's balance step can only delay a bank's clock
+pin as a whole, not even out the top registers on either side of it.

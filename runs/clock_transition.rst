@@ -25,7 +25,7 @@ Changes
 What failed
 -----------
 
-=================================================  ===================  ===================  ======================================
+=====================  ===================  ===================  ======================================
 level                  signoff_fourth       release 1.0          worst pin, release 1.0
                        SS / FF (ps)         SS / FF (ps)
 =====================  ===================  ===================  ======================================
@@ -49,3 +49,12 @@ the largest gate (ICGx5) brought it to 89.8 ps on the estimate, since the copy's
 global route yet. Routed, that wire gives 150.5 ps at the copy's input. A split has to be judged
 after its new wires are routed, or place its copy between the driver and the far loads; neither
 was tried.
+
+Feeding the split instead (run second_revision_gates, commit 71838bf): a gate's far loads were fed
+through buffers every 40 um toward them, and in the ECO a clock buffer still over the limit at its
+largest size was moved halfway between its driver and its loads. With the clock gates also held at
+the first revision's places, the bank's worst clock net after its ECO read 103.1 ps (the moved
+buffer's input net, near the channel-mouth buffer ``clkchannel_1``), and the flat design 134.3 ps
+at SS at a leaf buffer of the top, whose tree was built anew against those banks. The change was
+taken out with the rest of that attempt (runs/boundary_skew.rst, attempt c), since the boundary
+skew and flat setup came out worse.
