@@ -269,7 +269,7 @@ layout rows rest on its trial placement at ``DEPTH`` = 8 and are run again at
        global routes, and keeping the logic through its repair left it with
        router markers, so its chains still follow its own placement.
      - frozen logic item of the second revision's sign-off runs, scan shift
-       script (run release_1_0)
+       script (run release_1_0_final)
      - top passes (frozen logic PASS); bank open (signoff/pending)
    * - C7
      - A partition's port-register clocking depended on its outline: in the
@@ -277,10 +277,13 @@ layout rows rest on its trial placement at ``DEPTH`` = 8 and are run again at
        gate on the other side of the tag column, and the export registers
        came 25 to 30 ps late through a channel-mouth buffer.
      - high
-     - Three attempts at the bank (a derived layout, placed gates, a bypass
-       of the extra buffer) did not keep the spread, and are recorded. The
-       top moves its boundary registers later by the latest bank's lead.
-     - flat timing, second revision (run release_1_0), run boundary_skew
+     - Four attempts at the bank (a derived layout, placed gates, a bypass
+       of the extra buffer, gates held at the first revision's places) did
+       not keep the boundary within 30 ps, and are recorded; the last kept
+       the bank's port registers within 29.2 ps, but the top's own boundary
+       registers then spread over 50 to 70 ps. The top moves its boundary
+       registers later by the latest bank's lead.
+     - flat timing, second revision (run release_1_0_final), run boundary_skew
      - open (signoff/pending)
    * - C8
      - No limit held the transition on clock paths, and a clock net of the
@@ -291,6 +294,6 @@ layout rows rest on its trial placement at ``DEPTH`` = 8 and are run again at
        exist, the flow repairs clock nets to nine tenths of it on global
        routes and again on the routed level, and the clock slew script fails
        without a limit.
-     - clock slew script, runs clock_transition and release_1_0
+     - clock slew script, runs clock_transition and release_1_0_final
      - passes in the first revision; the second revision's bank is open at
        150.5 ps (signoff/pending)

@@ -8,9 +8,9 @@ revisions are delivered from one netlist. They differ only in the height of the 
 the place of the north pins.
 
 Figures name the run that gave them. Unless a figure names another run, sign-off and read-back
-figures come from release 1.0 (run release_1_0, runs/release_1_0.rst): the layouts of commit
-``d125566`` of both revisions, built in clean checkouts, with the hand-off views written from
-them and read back. The views must be written again from the final layouts of the revision that
+figures come from release 1.0 (run release_1_0_final, runs/release_1_0_final.rst): the layouts of
+commit ``778be9d`` of both revisions, built in one clean checkout, with the hand-off views written
+from them and read back. The views must be written again from the final layouts of the revision that
 is taken (``make handoff``).
 
 Views
@@ -56,7 +56,7 @@ block's derates stay in the SDC, and constraints on its inner cells do not.
 Read back in a parent that holds only ``tcc_top``, the views give the port slack of the top's
 sign-off run within 2.7 ps at SS and FF in the first revision and within 1.4 ps in the second,
 against the 5 ps that ``make handoff-readback`` allows, and leave no endpoint unconstrained
-(run release_1_0).
+(run release_1_0_final).
 
 Pins
 ----
@@ -155,7 +155,7 @@ where the pattern keeps its place against the banks' middle.
 The specification's 3% static drop a rail is shared as 2.0% for the top (bumps to the bank pins
 and the top's cells) and 1.0% inside a bank. Inside the block the drop was 2.08% for both levels together in the
 first revision (bank 0.30% and 0.34%, top 1.78% and 1.74% on ``VDD`` and ``VSS``), and
-0.28% + 1.86% on ``VDD`` and 0.44% + 1.78% on ``VSS`` in the second (run release_1_0), so the parent's bumps and package have the rest
+0.28% + 1.86% on ``VDD`` and 0.44% + 1.78% on ``VSS`` in the second (run release_1_0_final), so the parent's bumps and package have the rest
 of the 3%. These figures assume the macro powers of the specification: 3 mW for each 256x128,
 2 mW for each 256x64 and 6 mW for the 256x256, which is 16 mW a bank and 9 mW in the top.
 
@@ -180,8 +180,8 @@ give.
 Open items
 ----------
 
-The first revision is signed off as a whole in release 1.0 (run release_1_0): both levels are
-SIGNOFF PASS and the flat timing across the hierarchy meets the 30 ps boundary-skew target and the
+The first revision is signed off as a whole in release 1.0 (run release_1_0_final): both levels are
+SIGNOFF PASS with ``signoff run --release`` and the flat timing across the hierarchy meets the 30 ps boundary-skew target and the
 100 ps clock-path limit. The second revision is not: its flat timing misses that target on 12 of
 32 items, the banks' outputs into the top's export registers reaching -49.6 ps at SS, its bank's
 clock-path transition reaches 150.5 ps, and its bank's logic differs from the first revision's

@@ -993,26 +993,26 @@ bank cell area                         3,120 um2               4,705 um2 movable
 ``DEPTH``                              8                       10
 bank outline                           74 x 176 um             75.870 x 219.780 um
 bank utilization (own figure)          53%                     53.0%
-bank utilization (sign-off figure)     78%                     76.0% (release_1_0)
+bank utilization (sign-off figure)     78%                     76.0% (release_1_0_final)
 second revision strip depth d          17 rows, 4.59 um        29 rows, 7.830 um
 second revision bank utilization       56%                     56.35% (own figure,
                                                                second_revision_strip)
 second revision outlines               bank and top d lower    75.870 x 211.950 um and
                                                                428.544 x 233.010 um
-top cells (own logic)                  15,000                  17,573 after synthesis (release_1_0)
+top cells (own logic)                  15,000                  17,573 after synthesis (release_1_0_final)
 top outline                            394 x 192 um            428.544 x 240.840 um
 bank clock insertion delay                                     301 ps at SS (register mean,
-                                                               release_1_0)
+                                                               release_1_0_final)
 registers across a bank boundary       within 30 ps            -24.9 to +17.8 ps at SS, -18.9 to
                                                                +24.9 ps at FF (flat timing,
-                                                               release_1_0); second revision
+                                                               release_1_0_final); second revision
                                                                12 of 32 items over 30 ps
 clock-path transition                  at most 100 ps          89.5 ps at SS, 86.0 ps at FF (flat,
-                                                               release_1_0); second revision
+                                                               release_1_0_final); second revision
                                                                150.5 ps at SS
 channel stages of each bus             1 (RTL)                 1
 scan chain lengths                                             bank 971 or 972, top core 947, APB 138
-SLVT share, bank and top               at most 25%             5.0% and 14.8% (release_1_0)
+SLVT share, bank and top               at most 25%             5.0% and 14.8% (release_1_0_final)
 =====================================  ======================  ======================================
 
 Decisions from the protocol models

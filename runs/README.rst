@@ -84,6 +84,12 @@ run                                     date        stage reached          WNS p
 `boundary_skew`_ bank logic kept        2026-12-26  detailed route         --        --         --        0         2684    --
 `boundary_skew`_ second revision a3     2026-12-26  global route           --        --         --        0         --      --
 `boundary_skew`_ second revision c      2026-12-26  flat, own scripts      -42.0     -106.1     +4.4 FF   --        0       --
+`release_1_0_final`_ tcc_bank           2026-12-26  sign-off, release      +15.6     0          +7.1 FF   0         0       5,098
+`release_1_0_final`_ tcc_top            2026-12-26  sign-off, release      +20.4     0          +0.6 FF   0         0       6,312
+`release_1_0_final`_ first revision     2026-12-26  flat, own scripts      +12.8     0          +3.7 FF   --        --      --
+`release_1_0_final`_ tcc_bank-rev2      2026-12-26  sign-off, release      +32.3     0          +3.2 FF   0         0       5,247
+`release_1_0_final`_ tcc_top-rev2       2026-12-26  sign-off, release      +28.7     0          +8.6 FF   0         0       6,910
+`release_1_0_final`_ second revision    2026-12-26  flat, own scripts      +17.7     0          +4.6 FF   --        --      --
 `release_1_0`_ tcc_bank                 2026-12-26  sign-off               +15.6     0          +7.1 FF   0         0       5,098
 `release_1_0`_ tcc_top                  2026-12-26  sign-off               +20.4     0          +0.6 FF   0         0       6,312
 `release_1_0`_ first revision           2026-12-26  flat, own scripts      +12.8     0          +3.7 FF   --        --      --
@@ -144,3 +150,4 @@ marked FF. The top's rows rest on a stand-in or on the placed bank's abstract an
 .. _clock_transition: clock_transition.rst
 .. _release_1_0: release_1_0.rst
 .. _first_logic: first_logic.rst
+.. _release_1_0_final: release_1_0_final.rst
