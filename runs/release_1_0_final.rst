@@ -22,7 +22,9 @@ The figures of run release_1_0 (runs/release_1_0.rst) that the README, doc/integ
 signoff/pending cite were read again in this run's reports and logs, and are the same.
 
 The lock check is not applicable in a clone that has no locked files beside it; ``signoff lock``
-in the project's own checkout gives ``LOCK PASS`` (0 of 2 locked files missing or changed).
+in the project's own checkout gives ``LOCK PASS`` (0 of 2 locked files missing or changed). The
+lock check's N/A line, which names the folder of the locked files, is left out of the excerpts
+below.
 
 First revision
 --------------
@@ -31,7 +33,6 @@ First revision
 
 ::
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    N/A   frozen       the configuration freezes nothing
    N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   antenna      the kit has no antenna rules
@@ -73,7 +74,6 @@ First revision
 
    N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   frozen       the configuration freezes nothing
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  size         2 of 2 items passed, 38 s
    PASS  structure    7 of 7 items passed, 40 s
    PASS  design       14 of 14 items passed, 42 s
@@ -138,7 +138,6 @@ top fails its levels item on the bank's verdict; every other check of both level
 
 ::
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   antenna      the kit has no antenna rules
    PASS  placement    4 of 4 items passed, 24 s
@@ -179,7 +178,6 @@ top fails its levels item on the bank's verdict; every other check of both level
 
 ::
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    N/A   rebuilt      no [[rebuilt]] view is listed
    PASS  size         2 of 2 items passed, 38 s
    PASS  structure    7 of 7 items passed, 45 s
