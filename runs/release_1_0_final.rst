@@ -250,6 +250,11 @@ line: ``tcc_bank``, ``tcc_top`` and ``scripts``):
    compare_pins: every west, east and south pin in place, every north pin moved with the edge
    make signoff: FAIL tcc_bank
 
+On the second revision's layouts, ``scripts/diagnostics/boundary_clocks.tcl`` (func mode, SS,
+late arrivals; a diagnostic that judges nothing) puts each bank's port registers at 437.4 to
+501.9 ps in the flat design, spread over 49.8 ps in every bank, and the top's registers on the
+other side of each boundary over 13.6 to 30.3 ps.
+
 Hand-off
 --------
 

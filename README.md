@@ -123,12 +123,13 @@ Open:
 
 - the second revision's flat boundary skew, 12 of 32 items over 30 ps (-49.6 ps worst, bank
   outputs into the top's export registers): its bank, placed and clocked anew, spreads its port
-  registers over 49.7 ps at SS; three attempts at the bank did not keep the spread, and a fourth,
-  which held the clock gates at the first revision's places, narrowed it to 29.2 ps but left the
-  top's boundary registers spread over 50 to 70 ps and 22 items over, so it was taken out
+  registers over 49.8 ps at SS in the flat design (release_1_0_final); three attempts at the bank
+  did not keep the spread, and a fourth, which held the clock gates at the first revision's
+  places, narrowed it to 29.2 ps but left the top's boundary registers spread over 50 to 70 ps
+  and 22 items over (run second_revision_gates, commit `71838bf`), so it was taken out
   ([runs/boundary_skew.rst](runs/boundary_skew.rst));
-- the second revision's clock-path transition, 150.5 ps at one clock buffer that the bank's
-  global-route repair split off ([runs/clock_transition.rst](runs/clock_transition.rst));
+- the second revision's clock-path transition, 150.5 ps at SS (release_1_0_final) at one clock
+  buffer that the bank's global-route repair split off ([runs/clock_transition.rst](runs/clock_transition.rst));
 - the second revision's bank logic: its scan chains follow its own placement and its repair
   rebuilds other cones than the first revision's, since the first revision's chain order
   overflowed its global routes, keeping the logic left the first revision's bank unroutable, and
