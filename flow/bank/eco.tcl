@@ -23,6 +23,67 @@ proc slack_summary {tag} {
 }
 slack_summary before
 
+# A buffer at the end of a long clock wire from a driver that has no larger size (a clock gate
+# at ICGx5, say, feeding a copy that the global-route repair put at its far loads) still sees a slow
+# edge: the buffer is moved halfway toward the driver, so that the driver and the buffer each drive
+# half of the wire. Returns the number moved.
+proc move_far_clock_buffers {limit} {
+  set moved 0
+  foreach net [clock_nets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lassign [inst_center [$driver getInst]] driver_x driver_y
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set inst [$iterm getInst]
+      if {![string match BUF* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
+      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      set slew [get_property $pin slew_max]
+      if {$slew <= $limit} continue
+      lassign [inst_center $inst] x y
+      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      if {$distance < [ord::microns_to_dbu 40]} continue
+      lassign [$inst getLocation] left bottom
+      set x [expr {$left + ($driver_x - $x) / 2}]
+      set y [expr {$bottom + ($driver_y - $y) / 2}]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      puts [format "eco: clock buffer %s (%.1f ps at its input, %.1f um from %s) moved halfway toward it" \
+        [$inst getName] $slew [ord::dbu_to_microns $distance] [[$driver getInst] getName]]
+      incr moved
+    }
+  }
+  return $moved
+}
+
+# Clock edges over the constraints' limit on the extracted wires: drivers made larger, far buffers
+# moved, and the changed nets routed again. This comes ahead of the timing repair below, which then
+# works on the clock as it stays: moving a buffer changes its registers' arrivals.
+set spef $flow_build/10_fill.spef
+set clock_limit [clock_slew_limit]
+set clock_over 0
+foreach net [clock_nets] { if {[clock_net_slew $net] > $clock_limit} { incr clock_over } }
+puts "eco: $clock_over clock nets over the $clock_limit ps clock slew limit"
+if {$clock_over} {
+  remove_fillers
+  global_route -start_incremental
+  repair_clock_slew [expr {0.95 * $clock_limit}] eco
+  puts "eco: [move_far_clock_buffers [expr {0.95 * $clock_limit}]] clock buffers moved toward their drivers"
+  detailed_placement
+  global_route -end_incremental -allow_congestion
+  detailed_route -output_drc $out/clock_slew_drc.rpt -verbose 1
+  set fillers {}
+  foreach vt {R L SL} { lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }
+  filler_placement $fillers
+  global_connect
+  check_placement -verbose
+  extract_parasitics
+  set spef $out/eco_clock.spef
+  write_spef $spef
+  read_spef $spef
+  slack_summary "after clock slew"
+}
+
 # Repair on the extracted wires only where an end misses: fillers out, cells
 # sized, buffered or moved, the touched nets routed again and extracted, fillers
 # back in. A round that makes timing worse is taken back by the router.
@@ -30,7 +91,6 @@ set setup_missed [expr {[worst_slack -max] < 0}]
 set hold_missed [expr {[worst_slack -min] < 0}]
 set rules_missed [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts "eco: before, $rules_missed slew and capacitance violations"
-set spef $flow_build/10_fill.spef
 if {$setup_missed || $hold_missed || $rules_missed} {
   remove_fillers
   layout_repair_routed [flow_env BANK_ECO_ROUNDS 3] 0 2 $flow_platform/rcx_patterns.rules
@@ -46,30 +106,7 @@ if {$setup_missed || $hold_missed || $rules_missed} {
 }
 slack_summary after
 
-# clock edges over the constraints' limit on the extracted wires: drivers made larger, and the
-# changed nets routed again
-set clock_limit [clock_slew_limit]
-set clock_over 0
-foreach net [clock_nets] { if {[clock_net_slew $net] > $clock_limit} { incr clock_over } }
-puts "eco: $clock_over clock nets over the $clock_limit ps clock slew limit"
-if {$clock_over} {
-  remove_fillers
-  global_route -start_incremental
-  repair_clock_slew [expr {0.95 * $clock_limit}] eco
-  detailed_placement
-  global_route -end_incremental -allow_congestion
-  detailed_route -output_drc $out/clock_slew_drc.rpt -verbose 1
-  set fillers {}
-  foreach vt {R L SL} { lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }
-  filler_placement $fillers
-  global_connect
-  check_placement -verbose
-  extract_parasitics
-  set spef $out/eco_clock.spef
-  write_spef $spef
-  read_spef $spef
-  slack_summary "after clock slew"
-}
+# the clock edges as they stay
 set clock_worst 0.0
 foreach net [clock_nets] { set clock_worst [expr {max($clock_worst, [clock_net_slew $net])}] }
 puts [format "eco: worst clock slew %.1f ps, limit %s ps" $clock_worst $clock_limit]
