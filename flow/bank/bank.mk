@@ -157,11 +157,11 @@ $(BANK_DIR)/settings/views.txt: FORCE
 	$(call settings,SOURCE=$(BANK_VIEW_SOURCE))
 $(BANK_DIR)/tcc_bank.lef: $(call bank_stage_inputs,abstract,$(BANK_DIR)/$(BANK_VIEW_SOURCE).def) $(BANK_DIR)/settings/views.txt
 	$(call timed,$(BANK_LOGS),abstract) env $(BANK_LAYOUT_ENV) $(BANK_VIEW_ENV) $(call run_layout,flow/bank/abstract.tcl,$(BANK_LOGS)/abstract.log)
-$(BANK_DIR)/tcc_bank_%.lib $(BANK_DIR)/tcc_bank_%.clock: $(call bank_stage_inputs,views,$(BANK_DIR)/$(BANK_VIEW_SOURCE).def $(filter-out none,$(BANK_VIEW_SPEF))) \
+$(BANK_DIR)/tcc_bank_%.lib $(BANK_DIR)/tcc_bank_%.clock $(BANK_DIR)/tcc_bank_%.ports: $(call bank_stage_inputs,views,$(BANK_DIR)/$(BANK_VIEW_SOURCE).def $(filter-out none,$(BANK_VIEW_SPEF))) \
     $(BANK_DIR)/settings/views.txt
 	$(call timed,$(BANK_LOGS),views_$*) env $(BANK_LAYOUT_ENV) $(BANK_VIEW_ENV) FLOW_CORNER=$* \
 	  $(call run_layout,flow/bank/views.tcl,$(BANK_LOGS)/views_$*.log)
-BANK_VIEWS := $(BANK_DIR)/tcc_bank.lef $(foreach corner,SS TT FF,$(BANK_DIR)/tcc_bank_$(corner).lib $(BANK_DIR)/tcc_bank_$(corner).clock)
+BANK_VIEWS := $(BANK_DIR)/tcc_bank.lef $(foreach corner,SS TT FF,$(BANK_DIR)/tcc_bank_$(corner).lib $(BANK_DIR)/tcc_bank_$(corner).clock $(BANK_DIR)/tcc_bank_$(corner).ports)
 
 # equivalence of the stitched netlist with the RTL, scan held off
 BANK_EQUIV := $(BANK_DIR)/equiv

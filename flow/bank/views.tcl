@@ -40,6 +40,49 @@ if {$spef ne "none"} {
   puts $stream "registers ideal"
 }
 close $stream
+
+# The registers behind each data port, for the top to bring each of its registers at the port
+# within the boundary-skew limit of its partners: for every port the earliest and latest late
+# arrival of its registers, from the clock pin, with a sharp edge at the pin and with a 40 ps
+# one, between which the top interpolates at the edge that its tree gives the pin.
+proc port_partner_pins {port} {
+  if {[get_property $port direction] eq "input"} {
+    set cells [get_fanout -from $port -endpoints_only -only_cells]
+  } else {
+    set cells [get_fanin -to $port -startpoints_only -only_cells]
+  }
+  set pins {}
+  foreach cell $cells {
+    if {[get_full_name $cell] eq "" || [get_property $cell is_clock_gate]} continue
+    foreach pin [get_pins -of_objects $cell] {
+      if {[get_property $pin is_register_clock]} { lappend pins $pin }
+    }
+  }
+  return $pins
+}
+set control {^(core_clk|scan_en|test_mode|scan_in|scan_out)(\[|$)}
+set partners {}
+foreach port [concat [all_inputs] [all_outputs]] {
+  set name [get_full_name $port]
+  if {[regexp $control $name]} continue
+  set pins [port_partner_pins $port]
+  if {$pins ne {}} { lappend partners $name [get_property $port direction] $pins }
+}
+set edges {0 40}
+set table {}
+foreach edge $edges {
+  if {$spef ne "none"} { set_input_transition $edge [get_ports core_clk] }
+  foreach {name direction pins} $partners {
+    set arrivals [lmap pin $pins { get_property $pin arrival_max_rise }]
+    dict lappend table $name [format "%.1f %.1f" [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+  }
+}
+set stream [open $flow_build/tcc_bank_$flow_corner.ports w]
+puts $stream "# port direction, then the earliest and latest register arrival in ps at each pin edge: edges $edges"
+foreach {name direction pins} $partners {
+  puts $stream "$name $direction [join [dict get $table $name] { }]"
+}
+close $stream
 report_checks -path_delay min_max -format end -group_path_count 5 -digits 1
 
 flow_stage_end views_$flow_corner

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/boundary.tcl
 source [flow_env FLOW_HOOKS]
 flow_stage_start
 top_load_corners 7_route
@@ -46,7 +47,7 @@ set lateness [top_bank_lateness]
 puts "eco: latest bank's port registers after the top's by [join [lmap {corner value} $lateness { format "%s %.1f ps" $corner $value }] ", "]"
 puts "eco: [balance_clock_leaves $boundary $top_corners {} 55 1 1 2.0 $lateness] leaf changes balance the boundary registers"
 balance_report "eco: boundary registers after balance" $boundary $top_corners
-set delays [top_delay_bank_clocks]
+set delays [top_delay_bank_clocks 8 3.0 5.0]
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $reports/8_eco_bank_clock_drc.rpt -verbose 1
@@ -56,6 +57,23 @@ foreach corner $top_corners {
     dict for {bank offset} [top_bank_clock_offsets $corner boundary] {
         puts [format "eco: %s %s boundary registers %+.1f ps from the top's, after %d delay cells" $corner $bank $offset $delays]
     }
+}
+
+# The means now agree, but the banks' port registers spread over up to 50 ps, so that a top register
+# whose partners inside a bank are all late (the export queue's) or all early can still miss the
+# boundary-skew limit of 30 ps (specification, Clocking and test). Each leaf of the top's boundary registers
+# is moved into the window of its own partners, from the per-port arrivals of the banks' views,
+# 5 ps inside the limit at both corners, and the changed cells routed. A second round on the routed
+# and extracted wires mends what routing the first round's cells moved.
+foreach round {1 2} {
+    global_route -start_incremental
+    puts "eco: round $round, [boundary_balance_leaves $top_corners 30.0 5.0 55] leaf changes bring the boundary registers to their partners"
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc $reports/8_eco_boundary_${round}_drc.rpt -verbose 1
+    eco_figures $reports/8_eco_boundary_$round.txt
+    boundary_report "eco: boundary registers routed, round $round" \
+        [boundary_leaf_windows [boundary_partner_ranges $top_corners] $top_corners 30.0] $top_corners
 }
 
 # the last setup, hold and limit misses, mended on extracted parasitics of the routed metal, with the

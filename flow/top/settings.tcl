@@ -121,7 +121,10 @@ proc top_bank_clock_offsets {corner {kind registers}} {
 # ports to the top's registers on the same paths, at both corners together: each bank takes, one by
 # one, the cell that leaves it closest at the worse corner, by the cells' delays below. Returns the
 # number of cells.
-proc top_delay_bank_clocks {{most 8} {tolerance 3.0}} {
+# With a lead, the bank's registers are aimed that much after the top's at both corners: the top's
+# registers at the data pins are then brought to their own partners by delay alone (boundary.tcl),
+# which can make a top register later but not earlier.
+proc top_delay_bank_clocks {{most 8} {tolerance 3.0} {lead 0.0}} {
     set offsets {}
     foreach corner $::top_corners {
         set offset [top_bank_clock_offsets $corner boundary]
@@ -136,7 +139,7 @@ proc top_delay_bank_clocks {{most 8} {tolerance 3.0}} {
         foreach corner $::top_corners {
             set offset [dict get $offsets $corner $bank]
             append line [format " %s %+.1f ps" $corner $offset]
-            set now [expr {max($now, abs($offset))}]
+            set now [expr {max($now, abs($offset - $lead))}]
             dict set shift $corner $offset
         }
         set cells {}
@@ -146,7 +149,7 @@ proc top_delay_bank_clocks {{most 8} {tolerance 3.0}} {
             foreach {cell delays} $::top_bank_delay_cells {
                 set left 0.0
                 foreach corner $::top_corners delay $delays {
-                    set left [expr {max($left, abs([dict get $shift $corner] + $delay))}]
+                    set left [expr {max($left, abs([dict get $shift $corner] + $delay - $lead))}]
                 }
                 if {$left < $best_left - 1.0} {
                     set best $cell

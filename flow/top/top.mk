@@ -28,6 +28,7 @@ top_bank_source = $(subst _SS.lib,_$(1).lib,$(TOP_BANK_LIB))
 top_bank_views := $(if $(filter-out none,$(TOP_BANK_LIB)),$(foreach corner,$(TOP_CORNERS),$(TOP_VIEWS)/tcc_bank_$(corner).lib))
 top_bank_view := $(filter %_SS.lib,$(top_bank_views))
 top_bank_clocks := $(patsubst %.lib,%.clock,$(top_bank_views))
+top_bank_ports := $(patsubst %.lib,%.ports,$(top_bank_views))
 top_bank_gds := $(if $(wildcard $(TOP_BANK_GDS)),$(TOP_VIEWS)/tcc_bank.gds)
 define top_take_view
 	@mkdir -p $(@D)
@@ -39,6 +40,8 @@ $(top_bank_views): $(TOP_VIEWS)/tcc_bank_%.lib: FORCE
 	$(call top_take_view,$(call top_bank_source,$*))
 $(top_bank_clocks): $(TOP_VIEWS)/tcc_bank_%.clock: FORCE
 	$(call top_take_view,$(subst _SS.lib,_$*.clock,$(TOP_BANK_LIB)))
+$(top_bank_ports): $(TOP_VIEWS)/tcc_bank_%.ports: FORCE
+	$(call top_take_view,$(subst _SS.lib,_$*.ports,$(TOP_BANK_LIB)))
 $(TOP_VIEWS)/tcc_bank.gds: FORCE
 	$(call top_take_view,$(TOP_BANK_GDS))
 
@@ -48,6 +51,7 @@ TOP_LAYOUT_ENV = FLOW_PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DESIGN=tcc_top FLOW_BUIL
   FLOW_MAX_LAYER=M7 TOP_BANK_LEF=$(top_bank_lef) TOP_BANK_LIB=$(or $(top_bank_view),none) TOP_PLACE_DENSITY=$(TOP_PLACE_DENSITY) \
   $(foreach corner,$(TOP_CORNERS),TOP_BANK_LIB_$(corner)=$(or $(filter %_$(corner).lib,$(top_bank_views)),none)) \
   $(foreach corner,$(TOP_CORNERS),TOP_BANK_CLOCK_$(corner)=$(or $(filter %_$(corner).clock,$(top_bank_clocks)),none)) \
+  $(foreach corner,$(TOP_CORNERS),TOP_BANK_PORTS_$(corner)=$(or $(filter %_$(corner).ports,$(top_bank_ports)),none)) \
   TOP_BANK_GDS=$(or $(top_bank_gds),none)
 
 $(TOP_DIR)/settings/synth.txt: FORCE
@@ -109,7 +113,7 @@ $(TOP_DIR)/6_cts.def: $(call top_late_inputs,cts,$(TOP_DIR)/5_3_place.def)
 $(TOP_DIR)/7_route.def: $(call top_late_inputs,route,$(TOP_DIR)/6_cts.def)
 	$(call timed,$(TOP_LOGS),7_route) env $(TOP_LAYOUT_ENV) $(call run_layout,flow/top/route.tcl,$(TOP_LOGS)/7_route.log)
 	@cat $(TOP_DIR)/reports/7_global_route_summary.txt
-$(TOP_DIR)/8_eco.def: $(call top_late_inputs,eco,$(TOP_DIR)/7_route.def $(LAYOUT_HOOKS))
+$(TOP_DIR)/8_eco.def: $(call top_late_inputs,eco,$(TOP_DIR)/7_route.def $(LAYOUT_HOOKS) flow/top/boundary.tcl) $(top_bank_ports)
 	$(call timed,$(TOP_LOGS),8_eco) env $(TOP_LAYOUT_ENV) $(call run_layout,flow/top/eco.tcl,$(TOP_LOGS)/8_eco.log)
 	@cat $(TOP_DIR)/reports/8_eco_before.txt $(TOP_DIR)/reports/8_eco_after.txt
 # sign-off compares the final netlist with synth.v, so the final stage keeps the copy current
