@@ -79,6 +79,36 @@ foreach round {1 2} {
 # the last setup, hold and limit misses, mended on extracted parasitics of the routed metal, with the
 # changed nets routed again and each round undone where it loses
 layout_repair_routed 3 5 3 $rules $reports/8_eco_route_drc.rpt
+
+# A net whose load still sees an edge over the library's limit after the repair is a detour of the
+# router: in the second revision the 30 um wire from rebuffer13319 to load_slew31171 ran along
+# the die's south edge and gave 362 ps at SS against 320. Such nets lose their wires and are
+# routed again.
+proc eco_slow_nets {} {
+    with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators }
+    set nets {}
+    foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $text] {
+        if {[catch {get_nets -of_objects [get_pins $pin]} net] || $net eq ""} {
+            error "eco: no net found for the pin $pin over a limit"
+        }
+        lappend nets [get_full_name $net]
+    }
+    lsort -unique $nets
+}
+set slow [eco_slow_nets]
+puts "eco: [llength $slow] nets over a slew or load limit after the repair"
+if {[llength $slow]} {
+    global_route -start_incremental
+    foreach name $slow {
+        set net [[ord::get_db_block] findNet $name]
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        puts "eco: $name routed again"
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $reports/8_eco_reroute_drc.rpt -verbose 1
+    eco_figures $reports/8_eco_reroute.txt
+    puts "eco: [llength [eco_slow_nets]] nets over a slew or load limit after routing them again"
+}
 eco_figures $reports/8_eco_after.txt
 puts "eco: [check_antennas -report_file $reports/8_eco_antenna.rpt] antenna violations"
 
