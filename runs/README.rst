@@ -100,6 +100,15 @@ run                                     date        stage reached          WNS p
 `first_logic`_ loose                    2026-12-26  detailed route         -43.2     -147.4     +10.1 FF  11        8772    --
 `first_logic`_ none                     2026-12-26  detailed route         -178.0    -1692.7    +8.8 FF   5         5878    --
 `first_logic`_ press                    2026-12-26  global route           --        --         --        20576     --      --
+`boundary_skew`_ attempt d              2026-12-26  flat, own scripts      +1.3      0          +3.5 FF   --        0       --
+`clock_transition`_ copy moved          2026-12-26  sign-off, bank         +17.2     0          +2.5 FF   0         0       5,247
+`release_1_1`_ tcc_bank                 2026-12-26  sign-off, release      +15.6     0          +7.1 FF   0         0       5,098
+`release_1_1`_ tcc_top                  2026-12-26  sign-off, release      +20.7     0          +0.6 FF   0         0       6,315
+`release_1_1`_ first revision           2026-12-26  flat, own scripts      +12.8     0          +3.7 FF   --        --      --
+`release_1_1`_ tcc_bank-rev2            2026-12-26  sign-off, release      +17.2     0          +2.5 FF   0         0       5,247
+`release_1_1`_ tcc_top-rev2 before fix  2026-12-26  sign-off, record       +16.2     0          +3.4 FF   0         0       6,929
+`release_1_1`_ tcc_top-rev2             2026-12-26  sign-off, release      +16.2     0          +3.4 FF   0         0       6,929
+`release_1_1`_ second revision          2026-12-26  flat, own scripts      +1.3      0          +3.5 FF   --        --      --
 ======================================  ==========  =====================  ========  =========  ========  ========  ======  ========
 
 DRC is not counted before detailed routing, and from routing on it is the router checker's marker
@@ -151,3 +160,4 @@ marked FF. The top's rows rest on a stand-in or on the placed bank's abstract an
 .. _release_1_0: release_1_0.rst
 .. _first_logic: first_logic.rst
 .. _release_1_0_final: release_1_0_final.rst
+.. _release_1_1: release_1_1.rst

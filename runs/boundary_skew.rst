@@ -177,3 +177,55 @@ Inputs into the banks then missed both ways (walk-queue slots 44 ps early, steer
 release 1.0 keeps the second revision of run release_1_0. What limits the item is now the top's
 own boundary spread as much as the bank's: the top's balance step can only delay a bank's clock
 pin as a whole, not even out the top registers on either side of it.
+
+Attempt d: each top leaf to its own partners
+--------------------------------------------
+
+The top's balance evened its boundary registers out to one mean against the bank's mean, but the
+second revision's bank spreads its port registers over 50 ps, so a top register whose partners
+are all the bank's late export registers missed while the means agreed. Read on the release 1.0
+layouts (own flat dump of every boundary path, capture less launch), each of the 170 top leaves at
+the banks' data pins had a non-empty window of its own: the clock arrivals that keep all its
+registers within 30 ps of all their partners at SS and FF. 93 leaves stood outside it, the export
+arbiter's leaves by up to 20 ps too early at SS, and no window was empty.
+
+Commit e79a792 acts on that:
+
+- The bank's views stage writes, beside each corner's view, the earliest and latest clock arrival
+  of the registers behind every data port (``tcc_bank_CORNER.ports``), with a sharp edge and with a
+  40 ps edge at the clock pin. The top interpolates at the edge that its tree gives the pin and
+  adds the pin's arrival. On the release 1.0 layouts this model gave the partners of all 3,487 top
+  boundary registers within 1.8 to 2.1 ps of the flat design at SS and 0.9 to 1.3 ps at FF (the
+  model later by that much).
+- In the top's ECO, after the means are balanced and routed, each leaf outside its window
+  narrowed by 5 ps a side is moved into it: a neighbouring size or Vt of its driver, or a delay cell
+  in front of it (``flow/top/boundary.tcl``). Two rounds, each routed and extracted.
+- The banks' clock pins are aimed 5 ps after the top's boundary registers at both corners, not at
+  them: a delay can make a top leaf later but not earlier, and the broadcast registers into the
+  banks (``ch_residence_q``, ``ch_stb_time_q``) needed an earlier clock at FF only.
+
+Trials in a working build from the release 1.0 layouts (2026-12-26, four threads for the top),
+items over 30 ps from the project's flat scripts:
+
+==============================================  ==========  ===================================
+trial                                           items over  what limited it
+==============================================  ==========  ===================================
+release 1.0 (run release_1_0_final)             12 of 32    -49.6 ps SS, bank 1 outputs
+swaps only (insertion refused: kept drivers)    6           -46.8 ps SS, 8 leaves untouched
+delay cells, refused on gated leaves whose      6           the same 8 leaves, behind export
+feeding edge was already over 55 ps                         slot gates 08458 and 08465
+delay cells with that edge allowed              2           -30.4 ps FF, bank 3 inputs from
+                                                            ``ch_residence_q``
+registers moved to an earlier leaf (90, then    6, then 2   moved registers loaded their new
+19 moves; not kept)                                         leaves and came later than foreseen
+banks aimed 5 ps after the top, one round       0           -29.8 ps SS
+the same, two rounds (commit e79a792)           0           -24.1 ps SS, -27.4 ps FF
+==============================================  ==========  ===================================
+
+The first revision on the same commit: all 32 items within -23.4 to +17.8 ps at SS and -20.0 to
++24.9 ps at FF, flat setup +12.8 ps and hold +3.7 ps at FF. The second revision: flat setup
++1.3 ps at SS (inside the bank, ``u_inq.head`` to ``u_preagg.drain``, behind the clock buffer
+that its ECO now moves, runs/clock_transition.rst) and hold +3.5 ps at FF. The step cost the
+second revision's top 114 delay cells and 56 driver swaps over its two rounds, and the first
+revision's 8 and 1; the banks are not touched. The release
+figures of both revisions are in runs/release_1_1.rst.

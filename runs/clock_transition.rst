@@ -58,3 +58,29 @@ buffer's input net, near the channel-mouth buffer ``clkchannel_1``), and the fla
 at SS at a leaf buffer of the top, whose tree was built anew against those banks. The change was
 taken out with the rest of that attempt (runs/boundary_skew.rst, attempt c), since the boundary
 skew and flat setup came out worse.
+
+The split copy moved halfway
+----------------------------
+
+Commit bea7c7a makes the bank's ECO stage move a clock buffer whose input stays over the limit,
+and that sits more than 40 um from a driver that has no larger size, halfway toward that driver;
+the copy and the gate then each drive half of the wire. The clock step now comes ahead of the ECO's
+timing repair, since the move changes the arrivals behind the buffer. In a working build from
+the release 1.0 layouts (2026-12-26, eight threads), the second revision's ECO read:
+
+::
+
+   eco: clock net _08418_ from 150.5 to 150.5 ps at its loads
+   eco: 0 clock drivers resized and 0 copied for the 95.0 ps clock slew limit
+   eco: clock buffer clock_slew_2_clkbuf_0__08418_ (150.5 ps at its input, 100.4 um from u_preagg.u_drain_gate.u_icg) moved halfway toward it
+   eco: after clock slew SS setup -11.5 ps (tns -81.0) hold 21.1 ps FF setup 256.4 ps (tns 0.0) hold -2.5 ps
+   eco: after SS setup 1.3 ps (tns 0.0) hold 21.1 ps FF setup 256.4 ps (tns 0.0) hold 4.0 ps
+   eco: worst clock slew 91.3 ps, limit 100 ps
+
+The copy's registers (the drain buffer's) came earlier on the shorter wire, so setup into them
+missed by 11.5 ps until the repair that follows closed it. The first revision's bank has no clock
+net over the limit, so the step does nothing there: its final DEF kept MD5 fbb22f1a. With the top
+rebuilt on the new bank views, the flat design of the second revision read 91.3 ps at SS and
+88.0 ps at FF (``u_bank0/u_expq.u_head_gate.u_icg/CLK``), and the bank's sign-off on that layout
+passed every check but its frozen logic item (setup +17.2 ps at SS, hold +2.5 ps at FF). The
+release figures are in runs/release_1_1.rst.
