@@ -269,7 +269,7 @@ layout rows rest on its trial placement at ``DEPTH`` = 8 and are run again at
        global routes, and keeping the logic through its repair left it with
        router markers, so its chains still follow its own placement.
      - frozen logic item of the second revision's sign-off runs, scan shift
-       script (run release_1_0_final)
+       script (run release_1_1)
      - top passes (frozen logic PASS); bank open (signoff/pending)
    * - C7
      - A partition's port-register clocking depended on its outline: in the
@@ -279,12 +279,16 @@ layout rows rest on its trial placement at ``DEPTH`` = 8 and are run again at
      - high
      - Four attempts at the bank (a derived layout, placed gates, a bypass
        of the extra buffer, gates held at the first revision's places) did
-       not keep the boundary within 30 ps, and are recorded; the last kept
-       the bank's port registers within 29.2 ps, but the top's own boundary
-       registers then spread over 50 to 70 ps. The top moves its boundary
-       registers later by the latest bank's lead.
-     - flat timing, second revision (run release_1_0_final), run boundary_skew
-     - open (signoff/pending)
+       not keep the boundary within 30 ps, and are recorded. The fix is at
+       the top: each bank view lists, for every data port, the earliest and
+       latest arrival of the registers behind it, the banks' clock pins are
+       aimed 5 ps after the top's boundary registers, and each top leaf at a
+       bank's data pins is moved into the window of its own partners by
+       driver swaps and delay cells, so that the bank's spread no longer
+       needs to follow its outline.
+     - flat timing of both revisions (run release_1_1), run boundary_skew,
+       attempt d
+     - passes in both revisions
    * - C8
      - No limit held the transition on clock paths, and a clock net of the
        bank reached 181.5 ps at SS at a leaf buffer's input (signoff_fourth),
@@ -294,6 +298,7 @@ layout rows rest on its trial placement at ``DEPTH`` = 8 and are run again at
        exist, the flow repairs clock nets to nine tenths of it on global
        routes and again on the routed level, and the clock slew script fails
        without a limit.
-     - clock slew script, runs clock_transition and release_1_0_final
-     - passes in the first revision; the second revision's bank is open at
-       150.5 ps (signoff/pending)
+     - clock slew script, runs clock_transition and release_1_1
+     - passes in both revisions; the second revision's bank, whose split
+       copy stood at 150.5 ps, moves that copy halfway toward its clock gate
+       on the routed level

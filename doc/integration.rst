@@ -8,9 +8,9 @@ revisions are delivered from one netlist. They differ only in the height of the 
 the place of the north pins.
 
 Figures name the run that gave them. Unless a figure names another run, sign-off and read-back
-figures come from release 1.0 (run release_1_0_final, runs/release_1_0_final.rst): the layouts of
-commit ``778be9d`` of both revisions, built in one clean checkout, with the hand-off views written
-from them and read back. The views must be written again from the final layouts of the revision that
+figures come from release 1.1 (run release_1_1, runs/release_1_1.rst): the layouts of
+commit ``dc0e262`` of both revisions, built in one clone, with the hand-off views written from
+them and read back. The views must be written again from the final layouts of the revision that
 is taken (``make handoff``).
 
 Views
@@ -54,9 +54,9 @@ propagate its clocks, since the views give the block's insertion as part of thei
 block's derates stay in the SDC, and constraints on its inner cells do not.
 
 Read back in a parent that holds only ``tcc_top``, the views give the port slack of the top's
-sign-off run within 2.7 ps at SS and FF in the first revision and within 1.4 ps in the second,
+sign-off run within 2.6 ps at SS and FF in the first revision and within 1.2 ps in the second,
 against the 5 ps that ``make handoff-readback`` allows, and leave no endpoint unconstrained
-(run release_1_0_final).
+(run release_1_1).
 
 Pins
 ----
@@ -86,17 +86,17 @@ Clocks
 =============  =====  ========  ==========================================================
 clock          edge   period    insertion to the registers' mean (SS, TT, FF)
 =============  =====  ========  ==========================================================
-``core_clk``   south  943 ps    427, 327, 269 ps (first revision); 423, 326, 270 ps (second)
-``apb_clk``    north  10 ns     58, 42, 33 ps (first revision); 57, 42, 33 ps (second)
+``core_clk``   south  943 ps    428, 327, 270 ps (first revision); 427, 327, 271 ps (second)
+``apb_clk``    north  10 ns     61, 46, 38 ps (first revision); 62, 46, 38 ps (second)
 =============  =====  ========  ==========================================================
 
 The insertion is sign-off's mean arrival at the rising-edge registers with the port driven by
-``BUFx4_ASAP7_75t_L``; ``apb_clk``'s figures come from the earlier runs handoff_readback and
-second_revision. The two clocks are asynchronous. The registers on port paths lie within 26.8 ps
-of the mean in the first revision, against the specification's 5% of the period (47.2 ps), at the
-worst corner. Across each bank boundary the registers on both sides lie within 24.9 ps of each
-other at SS and at FF in the first revision (flat timing). Every clock-path pin of both levels
-is held to 100 ps (89.5 ps at SS in the first revision).
+``BUFx4_ASAP7_75t_L``. The two clocks are asynchronous. The registers on port paths lie within
+27.2 ps of the mean in the first revision and 42.7 ps in the second, against the
+specification's 5% of the period (47.2 ps), at the worst corner. Across each bank boundary the
+registers on both sides lie within 24.9 ps of each other at SS and at FF in the first revision,
+and within 29.0 ps in the second (flat timing, the project's scripts). Every clock-path pin of
+both levels is held to 100 ps (89.6 ps at SS in the first revision, 91.3 ps in the second).
 
 Port budgets
 ------------
@@ -139,8 +139,8 @@ Scan
 =====================  =======  ===========  ==========================
 
 A chain is shifted with ``scan_en`` and ``test_mode`` high and both clocks at 10 ns. No chain
-mixes clock domains. Every chain was flushed in simulation on the final netlists (run
-signoff_third, project scripts).
+mixes clock domains. Every chain was flushed in simulation on the final netlists of both
+revisions (run release_1_1, project scripts).
 
 Supplies
 --------
@@ -155,7 +155,7 @@ where the pattern keeps its place against the banks' middle.
 The specification's 3% static drop a rail is shared as 2.0% for the top (bumps to the bank pins
 and the top's cells) and 1.0% inside a bank. Inside the block the drop was 2.08% for both levels together in the
 first revision (bank 0.30% and 0.34%, top 1.78% and 1.74% on ``VDD`` and ``VSS``), and
-0.28% + 1.86% on ``VDD`` and 0.44% + 1.78% on ``VSS`` in the second (run release_1_0_final), so the parent's bumps and package have the rest
+0.28% + 1.86% on ``VDD`` and 0.44% + 1.78% on ``VSS`` in the second (run release_1_1), so the parent's bumps and package have the rest
 of the 3%. These figures assume the macro powers of the specification: 3 mW for each 256x128,
 2 mW for each 256x64 and 6 mW for the 256x256, which is 16 mW a bank and 9 mW in the top.
 
@@ -180,10 +180,11 @@ give.
 Open items
 ----------
 
-The first revision is signed off as a whole in release 1.0 (run release_1_0_final): both levels are
-SIGNOFF PASS with ``signoff run --release`` and the flat timing across the hierarchy meets the 30 ps boundary-skew target and the
-100 ps clock-path limit. The second revision is not: its flat timing misses that target on 12 of
-32 items, the banks' outputs into the top's export registers reaching -49.6 ps at SS, its bank's
-clock-path transition reaches 150.5 ps, and its bank's logic differs from the first revision's
-(``signoff/pending``). The shift mode has SDC
-files but no timing view of its own, and was not read back.
+The first revision is signed off as a whole in release 1.1 (run release_1_1): both levels are
+SIGNOFF PASS with ``signoff run --release``, and the flat timing across the hierarchy meets the
+30 ps boundary-skew target and the 100 ps clock-path limit. The second revision meets both of
+those as well, and every sign-off check of both its levels passes but one: its bank's logic
+differs from the first revision's (7,706 registers in the frozen logic item, ``signoff/pending``),
+so its bank fails at the release bars and its top fails the levels item on the bank's verdict.
+Its banks need test patterns of their own. The shift mode has SDC files but no timing view of
+its own, and was not read back.

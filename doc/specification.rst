@@ -689,9 +689,22 @@ where routing had spread them by up to 40 ps at SS. Each bank view comes with
 the mean clock arrival of all its registers and of the registers at its data
 ports, and on the routed top each bank's clock pin then gets strong delay cells
 (BUFx12f or BUFx24, which keep the sharp edge that the view assumes) until its
-port registers meet the top's registers on the same paths as closely as the
-two corners allow together. The clock gates of registers at a bank's data pins
-take no delay for setup: their enables are repaired in the data path.
+port registers come 5 ps after the top's registers on the same paths, as
+closely as the two corners allow together. The clock gates of registers at a
+bank's data pins take no delay for setup: their enables are repaired in the data
+path.
+
+A bank's port registers do not see the clock together: the second revision's
+spread over about 50 ps at SS, the export queue's late and the input queue's
+early, so that a top register whose partners are all late missed the 30 ps
+while the means agreed. Each bank view therefore also lists, for every data
+port, the earliest and latest clock arrival of the registers behind it, from the
+clock pin, with a sharp and with a 40 ps edge at the pin; the top interpolates at
+the edge that its tree gives the pin. On the routed top, after the means, each
+leaf of the top's boundary registers that stands outside the window of arrivals
+keeping all its registers within 25 ps of all their partners, at SS and at FF,
+is moved into it by the same swaps and delay cells, in two routed rounds. A
+delay cell makes a leaf later only, which is why the banks are aimed 5 ps late.
 
 Inside the bank, M1 to M4 are closed over the tag column and M5 runs north and
 south only, so a clock net cannot cross the column. Every clock net with sinks
@@ -712,7 +725,9 @@ placement (top), which leaves room for the detours of detailed routing, and to
 the limit on the extracted wires of the routed level: a larger buffer or clock
 gate drives the net, and on the bank's global routes a gated branch whose wire
 is too long for the largest buffer hands its far loads to a copy of its driver
-on the same parent net.
+on the same parent net. Where such a copy, on the routed bank, still sees a
+slow edge at the end of a long wire from a driver with no larger size, it is
+moved halfway toward the driver, ahead of the bank's last timing repair.
 
 ``apb_clk`` enters at the north edge and clocks only ``tcc_regs`` and its
 synchronizers in the east strip. The two clocks are asynchronous in both
@@ -993,26 +1008,27 @@ bank cell area                         3,120 um2               4,705 um2 movable
 ``DEPTH``                              8                       10
 bank outline                           74 x 176 um             75.870 x 219.780 um
 bank utilization (own figure)          53%                     53.0%
-bank utilization (sign-off figure)     78%                     76.0% (release_1_0_final)
+bank utilization (sign-off figure)     78%                     76.0% (release_1_1)
 second revision strip depth d          17 rows, 4.59 um        29 rows, 7.830 um
 second revision bank utilization       56%                     56.35% (own figure,
                                                                second_revision_strip)
 second revision outlines               bank and top d lower    75.870 x 211.950 um and
                                                                428.544 x 233.010 um
-top cells (own logic)                  15,000                  17,573 after synthesis (release_1_0_final)
+top cells (own logic)                  15,000                  17,573 after synthesis (release_1_1)
 top outline                            394 x 192 um            428.544 x 240.840 um
 bank clock insertion delay                                     301 ps at SS (register mean,
-                                                               release_1_0_final)
-registers across a bank boundary       within 30 ps            -24.9 to +17.8 ps at SS, -18.9 to
+                                                               release_1_1)
+registers across a bank boundary       within 30 ps            -23.4 to +17.8 ps at SS, -20.0 to
                                                                +24.9 ps at FF (flat timing,
-                                                               release_1_0_final); second revision
-                                                               12 of 32 items over 30 ps
-clock-path transition                  at most 100 ps          89.5 ps at SS, 86.0 ps at FF (flat,
-                                                               release_1_0_final); second revision
-                                                               150.5 ps at SS
+                                                               release_1_1); second revision
+                                                               -24.1 to +29.0 ps at SS, -27.4 to
+                                                               +20.3 ps at FF
+clock-path transition                  at most 100 ps          89.6 ps at SS, 86.1 ps at FF (flat,
+                                                               release_1_1); second revision
+                                                               91.3 ps at SS, 88.0 ps at FF
 channel stages of each bus             1 (RTL)                 1
 scan chain lengths                                             bank 971 or 972, top core 947, APB 138
-SLVT share, bank and top               at most 25%             5.0% and 14.8% (release_1_0_final)
+SLVT share, bank and top               at most 25%             5.0% and 14.8% (release_1_1)
 =====================================  ======================  ======================================
 
 Decisions from the protocol models

@@ -12,52 +12,52 @@ block in [doc/integration.rst](doc/integration.rst).
 
 ![routed tcc_top, M6 and M7 over the four banks](doc/tcc_top_routed.png)
 
-*The routed top of release 1.0 (run release_1_0_final, layouts of commit `778be9d`), drawn by `make top-routed-picture`.*
+*The routed top of release 1.1 (run release_1_1, layouts of commit `dc0e262`), drawn by `make top-routed-picture`.*
 
-**Status: release 1.0 is commit `778be9d`.** The first revision is signed off as a whole: both
-levels are SIGNOFF PASS with `signoff run --release` in a clean checkout of that commit (run
-release_1_0_final), and every sign-off script of the project passes on the same layouts, flat
-timing with the 30 ps boundary-skew target and the 100 ps clock-path transition limit included.
-**The second revision is not signed off**:
-its flat boundary skew misses on 12 of 32 items, its bank's clock-path transition reaches
-150.5 ps, and its bank's logic is not the first revision's; each stands in
-[signoff/pending](signoff/pending) with its figure and cause. The RTL is frozen.
+**Status: release 1.1 is commit `dc0e262`.** The first revision is signed off as a whole: both
+levels are SIGNOFF PASS with `signoff run --release` on its layouts, built in a clean checkout (run
+release_1_1), and every sign-off script of the project passes on the same layouts, flat timing
+with the 30 ps boundary-skew target and the 100 ps clock-path transition limit included. The
+second revision now meets both of those too (all 32 boundary items within 30 ps, clock paths at
+91.3 ps), and every check of both its levels passes but one: **its bank's logic is not the first
+revision's** (7,706 registers differ in the frozen logic item), so at the release bars its bank
+fails and its top fails the levels item on the bank's verdict. That item stands in
+[signoff/pending](signoff/pending) with its cause. The RTL is frozen.
 
 ## Targets and results
 
-Figures come from run release_1_0_final ([runs/release_1_0_final.rst](runs/release_1_0_final.rst)):
-both levels of the first revision built to GDS in a clean checkout of commit `778be9d`, signed
-off whole with `--release`, and the project's own scripts run on the same final netlists and
-parasitics. Its final DEFs are those of run release_1_0 (same MD5 sums), and every figure below
-is the same in both runs. Timing is
-at SS with 5% OCV unless noted; paths that touch the SRAMs rest on their typical-only views and
-are estimates.
+Figures come from run release_1_1 ([runs/release_1_1.rst](runs/release_1_1.rst)): both levels
+of the first revision built to GDS in a clean checkout of commit `e79a792`, whose layouts commit
+`dc0e262` reproduces byte for byte, signed off whole with `--release`, and the project's own scripts run on the same final netlists and parasitics. The
+bank's final DEF is that of release 1.0 (same MD5 sum); the top's differs by its ECO's boundary
+step (runs/boundary_skew.rst, attempt d). Timing is at SS with 5% OCV unless noted; paths that
+touch the SRAMs rest on their typical-only views and are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| hot-flow update rate | at least 1,060 M updates/s | 1,060.4 (`FIGURE update_mups`) | bench `test=workload`, release_1_0_final (both levels) |
-| export rate on a flush | at most 2.0 cycles a record | 1.9995 (`FIGURE export_cycles_per_record`) | bench `test=workload`, release_1_0_final |
-| bank setup at SS, 943 ps | slack at least 0 | +15.6 ps func, +5,545 ps shift | release_1_0_final, tcc_bank |
-| bank hold at FF and SS | slack at least 0 | +7.1 ps FF, +22.9 ps SS | release_1_0_final, tcc_bank |
-| top setup at SS (bank by its Liberty view) | slack at least 0 | +20.4 ps func, +411 ps shift | release_1_0_final, tcc_top |
-| top hold at FF and SS | slack at least 0 | +0.6 ps FF, +26.3 ps SS | release_1_0_final, tcc_top |
-| flat timing, top with four extracted banks | slack at least 0 | setup +12.8 ps func SS; hold +3.7 ps FF | release_1_0_final, own scripts |
-| bank registers against the top's mean, flat | within 30 ps | -1.3 to +12.1 ps SS, +4.6 to +15.4 ps FF | release_1_0_final, own scripts |
-| registers across a bank boundary, flat | within 30 ps | -24.9 to +17.8 ps SS, -18.9 to +24.9 ps FF; all 32 items met | release_1_0_final, own scripts |
-| clock-path transition, every clock pin, flat | at most 100 ps | 89.5 ps SS, 86.0 ps FF | release_1_0_final, own scripts |
-| bank cells after synthesis, `DEPTH` = 10 | about 24,000 | 23,632 | release_1_0_final, tcc_bank |
-| top's own cells after synthesis | about 15,000 | 17,573 (sign-off's count) | release_1_0_final, tcc_top |
-| placed cells, all levels | about 111,000 | 112,056 | release_1_0_final, tcc_top |
-| bank utilization (own definition) | 53% at freeze | 53.01% | release_1_0_final, own scripts |
-| bank outline | at most 16,675 um2 (locked) | 75.870 x 219.780 um, 16,674.7 um2 | release_1_0_final, tcc_bank goals |
-| top outline, near 2:1 | at most 103,211 um2 (locked), channels at most 12 um | 428.544 x 240.840 um (1.78:1), 103,210.5 um2, channels 10.098 um | release_1_0_final, tcc_top goals and own scripts |
-| SLVT share | at most 25% | bank 5.0%, top 14.8% | release_1_0_final, own scripts |
-| register clock-pin slew at TT | at most 60 ps | bank 37.0 ps, top 46.8 ps | release_1_0_final |
-| static IR drop | bank 1.0%, top 2.0%, 3% together | bank 0.30%, top 1.78% VDD and 1.74% VSS, 2.08% together | release_1_0_final |
-| mutants | 26 of 30 and 14 of 20 | bank 29 and 18, top 29 and 20 | release_1_0_final |
-| line and branch coverage | 90% | bank 100% and 100%, top 99.9% and 99.7% | release_1_0_final |
-| scan | every chain shifts | 8 bank chains and 40 top chains flush | release_1_0_final, own scripts |
-| routing, DRC, LVS | no marker | both levels routed, DRC and LVS clean | release_1_0_final |
+| hot-flow update rate | at least 1,060 M updates/s | 1,060.4 (`FIGURE update_mups`) | bench `test=workload`, release_1_1 (both levels) |
+| export rate on a flush | at most 2.0 cycles a record | 1.9995 (`FIGURE export_cycles_per_record`) | bench `test=workload`, release_1_1 |
+| bank setup at SS, 943 ps | slack at least 0 | +15.6 ps func, +5,545 ps shift | release_1_1, tcc_bank |
+| bank hold at FF and SS | slack at least 0 | +7.1 ps FF, +22.9 ps SS | release_1_1, tcc_bank |
+| top setup at SS (bank by its Liberty view) | slack at least 0 | +20.7 ps func, +411 ps shift | release_1_1, tcc_top |
+| top hold at FF and SS | slack at least 0 | +0.6 ps FF, +26.4 ps SS | release_1_1, tcc_top |
+| flat timing, top with four extracted banks | slack at least 0 | setup +12.8 ps func SS; hold +3.7 ps FF | release_1_1, own scripts |
+| bank registers against the top's mean, flat | within 30 ps | +3.7 to +11.6 ps SS, +8.2 to +15.0 ps FF | release_1_1, own scripts |
+| registers across a bank boundary, flat | within 30 ps | -23.4 to +17.8 ps SS, -20.0 to +24.9 ps FF; all 32 items met | release_1_1, own scripts |
+| clock-path transition, every clock pin, flat | at most 100 ps | 89.6 ps SS, 86.1 ps FF | release_1_1, own scripts |
+| bank cells after synthesis, `DEPTH` = 10 | about 24,000 | 23,632 | release_1_1, tcc_bank |
+| top's own cells after synthesis | about 15,000 | 17,573 (sign-off's count) | release_1_1, tcc_top |
+| placed cells, all levels | about 111,000 | 112,056 | release_1_1, tcc_top |
+| bank utilization (own definition) | 53% at freeze | 53.01% | release_1_1, own scripts |
+| bank outline | at most 16,675 um2 (locked) | 75.870 x 219.780 um, 16,674.7 um2 | release_1_1, tcc_bank goals |
+| top outline, near 2:1 | at most 103,211 um2 (locked), channels at most 12 um | 428.544 x 240.840 um (1.78:1), 103,210.5 um2, channels 10.098 um | release_1_1, tcc_top goals and own scripts |
+| SLVT share | at most 25% | bank 5.0%, top 14.8% | release_1_1, own scripts |
+| register clock-pin slew at TT | at most 60 ps | bank 37.0 ps, top 46.8 ps | release_1_1 |
+| static IR drop | bank 1.0%, top 2.0%, 3% together | bank 0.30% VDD and 0.34% VSS, top 1.78% and 1.74%, 2.08% together | release_1_1 |
+| mutants | 26 of 30 and 14 of 20 | bank 29 and 18, top 29 and 20 | release_1_1 |
+| line and branch coverage | 90% | bank 100% and 100%, top 99.9% and 99.7% | release_1_1 |
+| scan | every chain shifts | 8 bank chains and 40 top chains flush | release_1_1, own scripts |
+| routing, DRC, LVS | no marker | both levels routed, DRC and LVS clean | release_1_1 |
 
 ### Second revision
 
@@ -65,7 +65,7 @@ The second revision lays out the same netlists with each bank's north strip of 2
 sized from the first revision's measured placement (`make REVISION=2`,
 [runs/second_revision_strip.rst](runs/second_revision_strip.rst)). The top stitches the first
 revision's scan chains in their order and keeps its logic in repair. Figures from run
-release_1_0_final (commit `778be9d`, the same clone as the first revision's).
+release_1_1 (layouts of commit `dc0e262`, in the same clone as the first revision's).
 
 | target | specification | measured |
 |---|---|---|
@@ -73,37 +73,42 @@ release_1_0_final (commit `778be9d`, the same clone as the first revision's).
 | bank utilization (own definition) | 56% | 56.35% |
 | kept pins | west, east and south in place, north moved with the edge | 597 bank and 628 top signal pins, all as required (`scripts/compare_pins.py`) |
 | same netlist | frozen against the first revision | ports, pins and pin order kept at both levels (the north pins excepted); logic kept at the top (frozen table with logic PASS); the bank's logic differs (7,706 registers: its chains follow its own placement and its repair rebuilds other cones), in `signoff/pending` |
-| level sign-off | SIGNOFF PASS | with `--release`, bank SIGNOFF FAIL on its open frozen logic item alone, setup +32.3 ps SS, hold +3.2 ps FF; top SIGNOFF FAIL on its levels item alone (the bank's verdict), setup +28.7 ps SS, hold +8.6 ps FF |
-| clock-path transition, flat | at most 100 ps | 150.5 ps SS, 122.9 ps FF at one split clock buffer of the bank: missed, in `signoff/pending` |
+| level sign-off | SIGNOFF PASS | with `--release`, bank SIGNOFF FAIL on its open frozen logic item alone, setup +17.2 ps SS, hold +2.5 ps FF; top SIGNOFF FAIL on its levels item alone (the bank's verdict), setup +16.2 ps SS, hold +3.4 ps FF |
+| clock-path transition, flat | at most 100 ps | 91.3 ps SS, 88.0 ps FF (`u_bank0/u_expq.u_head_gate.u_icg/CLK`) |
 | static IR drop | 3% together | VDD 0.28% + 1.86% = 2.15%, VSS 0.44% + 1.78% = 2.22% |
-| flat setup SS, hold FF | slack at least 0 | +17.7 ps, +4.6 ps |
-| registers across a bank boundary, flat | within 30 ps | 12 of 32 items over: -49.6 to +26.9 ps SS, -31.3 to +24.4 ps FF, in `signoff/pending` |
+| flat setup SS, hold FF | slack at least 0 | +1.3 ps (inside the bank), +3.5 ps |
+| registers across a bank boundary, flat | within 30 ps | -24.1 to +29.0 ps SS, -27.4 to +20.3 ps FF; all 32 items met |
 | scan | every chain shifts | 8 bank chains and 40 top chains flush; the top's chains are the first revision's, flop for flop |
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit `778be9d`, built from one clean checkout with an empty build folder and
-signed off in run release_1_0_final ([runs/release_1_0_final.rst](runs/release_1_0_final.rst)):
-`make signoff SIGNOFF_ARGS=--release` and `make REVISION=2 signoff SIGNOFF_ARGS=--release`, so that
-each level of both revisions ran `signoff run --release`, followed by the project's own scripts,
-then `make handoff`, `make REVISION=2 handoff` and the read-back of both revisions on those
-layouts. The first revision's final layouts are those of the earlier run release_1_0 (commit
-`d125566`, [runs/release_1_0.rst](runs/release_1_0.rst)), byte for byte, and every level's figures
-lie within the record that run wrote.
+Release 1.1 is commit `dc0e262`, built in one clone with an empty build folder and signed off in
+run release_1_1 ([runs/release_1_1.rst](runs/release_1_1.rst)). At commit `e79a792`: `make signoff
+SIGNOFF_ARGS=--release` for the first revision; `make REVISION=2 signoff SIGNOFF_ARGS=--record`,
+which renewed the second revision's rows of `runs/signoff.csv`, and `signoff run --release` on its
+bank; `make handoff` and its read-back. That sign-off found one data pin of the second revision's
+top over its slew limit (a router detour), which commit `dc0e262` mends in the top's ECO. The clone
+was moved to that commit and make redid the changed stages: every layout but the second
+revision's top came out byte for byte the same (MD5), and that top was signed off again with
+`signoff run --release`, its scripts run again, and `make REVISION=2 handoff` and its read-back
+made from it. Release 1.1 supersedes release 1.0 (commit `778be9d`, run release_1_0_final,
+[runs/release_1_0_final.rst](runs/release_1_0_final.rst)), whose second revision missed the
+boundary skew on 12 of 32 items and the clock-path transition at 150.5 ps; the first revision's
+bank is byte for byte that of release 1.0.
 
 | revision | signed off | open, with its figure |
 |---|---|---|
-| first | `tcc_bank` and `tcc_top` SIGNOFF PASS at the release bars; every project script passes, flat boundary skew (all 32 items within 30 ps) and clock-path transition (89.5 ps) included | none |
-| second | no: at the release bars the bank fails its frozen logic item (open, 7,706 registers differ) and the top its levels item, on the bank's verdict alone; every other check of both levels passes | flat boundary skew, 12 of 32 items over 30 ps (-49.6 ps worst); flat clock-path transition, 150.5 ps at SS in the bank; the bank's frozen logic |
+| first | `tcc_bank` and `tcc_top` SIGNOFF PASS at the release bars; every project script passes, flat boundary skew (all 32 items within 30 ps) and clock-path transition (89.6 ps) included | none |
+| second | no: at the release bars the bank fails its frozen logic item (open, 7,706 registers differ) and the top its levels item, on the bank's verdict alone; every other check of both levels and every project script passes, flat boundary skew (all 32 items) and clock-path transition (91.3 ps) included | the bank's frozen logic |
 
 Hand-off views, in `build/handoff/` and `build/rev2/handoff/` (`make handoff`, `make REVISION=2 handoff`,
 described in [doc/integration.rst](doc/integration.rst)): the abstract LEF of each level, a
 Liberty view and a SPEF of sign-off's extraction a corner (SS, TT, FF), the constraints of each
 mode and corner with the port budgets made absolute, the final netlist and GDS, and the bank's
 pin tables. Read back in a parent that holds only `tcc_top`
-(`make handoff-readback`), the first revision's views give every port group within 2.7 ps of
-sign-off at SS and FF, and the second revision's within 1.4 ps, with no unconstrained endpoint
-(run release_1_0_final, views written in the same clone from the release layouts).
+(`make handoff-readback`), the first revision's views give every port group within 2.6 ps of
+sign-off at SS and FF, and the second revision's within 1.2 ps, with no unconstrained endpoint (run release_1_1, views written in the same clone from
+the release layouts).
 
 ## Closed and open
 
@@ -115,29 +120,26 @@ read-modify-write pipeline in every bench run (`make bench-checks`, broken case
 proof, a bounded proof, a checked precondition or its reason (specification, Cases from the
 mutant check); both levels routed to GDS with scan chains, clock trees balanced at both corners,
 clock paths held to 100 ps, and a scripted ECO stage; the first revision signed off as a whole
-in release 1.0; the project's own sign-off scripts, each seen to fail on a bad input (`make
+in release 1.1; the project's own sign-off scripts, each seen to fail on a bad input (`make
 signoff-scripts-selftest`); the hand-off views with their checks and an integrator's read-back;
-the second revision's strip, its pins and its top's scan chains in the first revision's order.
+the second revision's strip, its pins and its top's scan chains in the first revision's order;
+the second revision's flat boundary skew (each top leaf brought to its own partners inside the
+banks, [runs/boundary_skew.rst](runs/boundary_skew.rst), attempt d) and its clock-path
+transition (the bank's split clock copy moved halfway toward its gate,
+[runs/clock_transition.rst](runs/clock_transition.rst)).
 
 Open:
 
-- the second revision's flat boundary skew, 12 of 32 items over 30 ps (-49.6 ps worst, bank
-  outputs into the top's export registers): its bank, placed and clocked anew, spreads its port
-  registers over 49.8 ps at SS in the flat design (release_1_0_final); three attempts at the bank
-  did not keep the spread, and a fourth, which held the clock gates at the first revision's
-  places, narrowed it to 29.2 ps but left the top's boundary registers spread over 50 to 70 ps
-  and 22 items over (run second_revision_gates, commit `71838bf`), so it was taken out
-  ([runs/boundary_skew.rst](runs/boundary_skew.rst));
-- the second revision's clock-path transition, 150.5 ps at SS (release_1_0_final) at one clock
-  buffer that the bank's global-route repair split off ([runs/clock_transition.rst](runs/clock_transition.rst));
 - the second revision's bank logic: its scan chains follow its own placement and its repair
   rebuilds other cones than the first revision's, since the first revision's chain order
   overflowed its global routes, keeping the logic left the first revision's bank unroutable, and
   a bank laid out from the first revision's whole final logic passed the item but did not route
-  ([runs/first_logic.rst](runs/first_logic.rst));
+  ([runs/first_logic.rst](runs/first_logic.rst)); one set of test patterns therefore does not
+  serve both revisions' banks;
 - top survivor 18 and bank survivor 94 stand without a killing test (top 18's precondition is
   now checked in every bench run), and bank 5 is proved equal only over a bounded window;
-- the first revision's top meets hold at FF by 0.6 ps only.
+- the first revision's top meets hold at FF by 0.6 ps only, and the second revision's flat setup
+  at SS by 1.3 ps (inside the bank, behind the moved clock copy).
 
 ## Building
 
