@@ -23,6 +23,20 @@ proc slack_summary {tag} {
 }
 slack_summary before
 
+# After a repair on the routed bank: fillers back in, supplies connected, the placement checked,
+# and the routed metal extracted into the given SPEF, which the timer then reads. Returns its path.
+proc eco_refill_and_extract {spef} {
+  set fillers {}
+  foreach vt {R L SL} { lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }
+  filler_placement $fillers
+  global_connect
+  check_placement -verbose
+  extract_parasitics
+  write_spef $spef
+  read_spef $spef
+  return $spef
+}
+
 # A buffer at the end of a long clock wire from a driver that has no larger size (a clock gate
 # at ICGx5, say, feeding a copy that the global-route repair put at its far loads) still sees a slow
 # edge: the buffer is moved halfway toward the driver, so that the driver and the buffer each drive
@@ -72,15 +86,7 @@ if {$clock_over} {
   detailed_placement
   global_route -end_incremental -allow_congestion
   detailed_route -output_drc $out/clock_slew_drc.rpt -verbose 1
-  set fillers {}
-  foreach vt {R L SL} { lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }
-  filler_placement $fillers
-  global_connect
-  check_placement -verbose
-  extract_parasitics
-  set spef $out/eco_clock.spef
-  write_spef $spef
-  read_spef $spef
+  set spef [eco_refill_and_extract $out/eco_clock.spef]
   slack_summary "after clock slew"
 }
 
@@ -94,15 +100,7 @@ puts "eco: before, $rules_missed slew and capacitance violations"
 if {$setup_missed || $hold_missed || $rules_missed} {
   remove_fillers
   layout_repair_routed [flow_env BANK_ECO_ROUNDS 3] 0 2 $flow_platform/rcx_patterns.rules
-  set fillers {}
-  foreach vt {R L SL} { lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }
-  filler_placement $fillers
-  global_connect
-  check_placement -verbose
-  extract_parasitics
-  set spef $out/eco.spef
-  write_spef $spef
-  read_spef $spef
+  set spef [eco_refill_and_extract $out/eco.spef]
 }
 slack_summary after
 
