@@ -48,6 +48,10 @@ revision's record item compared its figures with ``runs/signoff.csv`` as release
 and passed. The second revision's new top was compared with the rows that step 3 wrote from its
 layout before the reroute.
 
+Commit f7aa4ff, after the release, only gathers the bank ECO's refill and extraction into one
+procedure. Both revisions' banks, rebuilt from their ECO stage at that commit in a working build,
+gave the same final DEFs (MD5 fbb22f1a and 973bed93); the tops do not read that script.
+
 The lock check is not applicable in a clone that has no locked files beside it; ``signoff lock``
 in the project's own checkout gives ``LOCK PASS``. Its N/A line, which names the folder of the
 locked files, is left out of the excerpts below, and lines longer than the page are cut (``...``).

@@ -94,7 +94,8 @@ revision's top came out byte for byte the same (MD5), and that top was signed of
 made from it. Release 1.1 supersedes release 1.0 (commit `778be9d`, run release_1_0_final,
 [runs/release_1_0_final.rst](runs/release_1_0_final.rst)), whose second revision missed the
 boundary skew on 12 of 32 items and the clock-path transition at 150.5 ps; the first revision's
-bank is byte for byte that of release 1.0.
+bank is byte for byte that of release 1.0. Commit `f7aa4ff` after it only restructures the bank ECO
+script; both banks rebuilt at that commit gave the release's final DEFs (same MD5).
 
 | revision | signed off | open, with its figure |
 |---|---|---|
