@@ -33,15 +33,23 @@ BANK_EQUIV_SECONDS ?= 600
 BANK_SYNTH := $(BANK_DIR)/1_synth/tcc_bank.v
 # BANK_FIRST_LOGIC=1 lays the second revision out from the first revision's final logic (1_first:
 # its netlist less buffers, taps and inverter pairs, with its scan chains), starting from its places
-# (BANK_FIRST_START: incremental, loose or none), and repair keeps that logic. It is off: such banks
-# left 5,878 to 13,143 router markers (run first_logic), so the second revision's bank is
-# synthesized, placed and stitched anew.
+# (BANK_FIRST_START: incremental, loose or none), or with every place derived from its final layout
+# (derive), and repair keeps that logic. It is off: such banks left 5,878 to 13,143 router markers
+# (run first_logic), and derived ones 16,308 to 86,819 (run second_revision_derived_netlist), so the
+# second revision's bank is synthesized, placed and stitched anew.
 BANK_FIRST_LOGIC ?= 0
 BANK_FIRST_START ?= incremental
 bank_first_logic := $(and $(filter 2,$(REVISION)),$(filter 1,$(BANK_FIRST_LOGIC)))
 BANK_NETLIST := $(if $(bank_first_logic),$(BANK_DIR)/1_first/tcc_bank.v,$(BANK_SYNTH))
 # BANK_FIRST_START=press keeps every buffer but the clock tree's, and every place below the north part
-bank_first_buffers := $(and $(bank_first_logic),$(filter press,$(BANK_FIRST_START)))
+# BANK_FIRST_START=derive keeps every cell, the clock tree included, and derives every place from the
+# first revision's final layout (flow/bank/derive.py): no placer and no tree builder run
+bank_first_derive := $(and $(bank_first_logic),$(filter derive,$(BANK_FIRST_START)))
+# how far below the macros' top (um) the derived bank places its cells anew, between the macros
+BANK_DERIVE_DEPTH ?= 60
+bank_first_buffers := $(and $(bank_first_logic),$(filter press derive,$(BANK_FIRST_START)))
+BANK_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,$(BANK_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 BANK_LAYOUT_ENV = FLOW_PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DESIGN=tcc_bank FLOW_BUILD=$(BANK_DIR) \
   FLOW_THREADS=$(THREADS) FLOW_MACROS="$(BANK_MACROS)" FLOW_NETLIST=$(BANK_NETLIST) FLOW_SDC=$(BANK_SDC) \
   BANK_UTILIZATION=$(BANK_UTILIZATION) BANK_CELL_AREA=$(BANK_CELL_AREA) BANK_TAG_FOOT=$(BANK_TAG_FOOT) \
@@ -49,14 +57,15 @@ BANK_LAYOUT_ENV = FLOW_PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DESIGN=tcc_bank FLOW_BU
   BANK_PLACE_DENSITY=$(BANK_PLACE_DENSITY) BANK_SCAN_CHAINS=$(BANK_SCAN_CHAINS) FLOW_REVISION=$(REVISION) \
   BANK_STRIP_MARGIN=$(BANK_STRIP_MARGIN) FLOW_FIRST_FLOORPLAN=$(FIRST_BUILD)/tcc_bank/2_floorplan.def \
   FLOW_FIRST_PLACEMENT=$(FIRST_BUILD)/tcc_bank/5_3_place.def BANK_KEEP_LOGIC=$(if $(bank_first_logic),1,0) \
-  BANK_FIRST_BUFFERS=$(if $(bank_first_buffers),1,0)
+  BANK_FIRST_BUFFERS=$(if $(bank_first_buffers),1,0) BANK_FIRST_TREE=$(if $(bank_first_derive),1,0) \
+  FLOW_FIRST_STITCH=$(FIRST_BUILD)/tcc_bank/5_2_scan_stitch.def
 
 $(BANK_DIR)/settings/synth.txt: FORCE
 	$(call settings,DEPTH=$(DEPTH) VTS=$(ASAP7_VTS) DONT_USE=$(DONT_USE) THREADS=$(THREADS))
 $(BANK_DIR)/settings/floorplan.txt: FORCE
 	$(call settings,REVISION=$(REVISION) UTILIZATION=$(BANK_UTILIZATION) CELL_AREA=$(BANK_CELL_AREA) TAG_FOOT=$(BANK_TAG_FOOT) MOUTH=$(BANK_MOUTH_LENGTH) STRIP_MARGIN=$(BANK_STRIP_MARGIN))
 $(BANK_DIR)/settings/place.txt: FORCE
-	$(call settings,DENSITY=$(BANK_PLACE_DENSITY) CHAINS=$(BANK_SCAN_CHAINS) OPTIONS=$(BANK_PLACE_OPTIONS)$(if $(bank_first_logic), FIRST_LOGIC START=$(BANK_FIRST_START)))
+	$(call settings,DENSITY=$(BANK_PLACE_DENSITY) CHAINS=$(BANK_SCAN_CHAINS) OPTIONS=$(BANK_PLACE_OPTIONS)$(if $(bank_first_logic), FIRST_LOGIC START=$(BANK_FIRST_START))$(if $(bank_first_derive), DEPTH=$(BANK_DERIVE_DEPTH)))
 
 # 1 synthesis, in the second revision the first revision's netlist
 ifeq ($(REVISION),2)
@@ -64,13 +73,13 @@ $(eval $(call first_revision_netlist,tcc_bank))
 # the strip is sized from the first revision's placement, the pins come from its floorplan, and the
 # logic, scan chains and places from its final layout, all brought up to date there first
 $(FIRST_BUILD)/tcc_bank/5_3_place.def $(FIRST_BUILD)/tcc_bank/2_floorplan.def $(FIRST_BUILD)/tcc_bank/final.def \
-    $(FIRST_BUILD)/tcc_bank/final.v &: FORCE
+    $(FIRST_BUILD)/tcc_bank/final.v $(FIRST_BUILD)/tcc_bank/5_2_scan_stitch.def &: FORCE
 	$(MAKE) --no-print-directory REVISION=1 $(FIRST_BUILD)/tcc_bank/5_3_place.def $(FIRST_BUILD)/tcc_bank/final.def
 # the first revision's final netlist less its buffers, taps and inverter pairs
 $(BANK_DIR)/1_first/tcc_bank.v: $(call hashes,$(FIRST_BUILD)/tcc_bank/final.v $(FIRST_BUILD)/tcc_bank/final.def flow/bank/first_logic.py) \
     $(BANK_DIR)/settings/place.txt
 	@mkdir -p $(@D) $(BANK_LOGS)
-	$(PYTHON) flow/bank/first_logic.py $(FIRST_BUILD)/tcc_bank/final.v $@ $(if $(bank_first_buffers),--keep-buffers $(FIRST_BUILD)/tcc_bank/final.def) > $(BANK_LOGS)/1_first.log 2>&1 || { cat $(BANK_LOGS)/1_first.log; exit 1; }
+	$(PYTHON) flow/bank/first_logic.py $(FIRST_BUILD)/tcc_bank/final.v $@ $(if $(bank_first_derive),--keep-all,$(if $(bank_first_buffers),--keep-buffers $(FIRST_BUILD)/tcc_bank/final.def)) > $(BANK_LOGS)/1_first.log 2>&1 || { cat $(BANK_LOGS)/1_first.log; exit 1; }
 	@cat $(BANK_LOGS)/1_first.log
 else
 $(BANK_SYNTH): $(call hashes,$(BANK_RTL) $(BANK_SDC) tools/synth.tcl) $(BANK_DIR)/settings/synth.txt
@@ -98,10 +107,15 @@ $(BANK_DIR)/3_pdn.def: $(call bank_stage_inputs,pdn,$(BANK_DIR)/2_floorplan.def)
 bank_first_final = $(if $(bank_first_logic),$(FIRST_BUILD)/tcc_bank/final.def)
 $(BANK_DIR)/4_scan_swap.def: $(call bank_stage_inputs,scan_swap,$(BANK_DIR)/3_pdn.def)
 	$(call timed,$(BANK_LOGS),4_scan_swap) env $(BANK_LAYOUT_ENV) $(call run_layout,flow/bank/scan_swap.tcl,$(BANK_LOGS)/4_scan_swap.log)
-$(BANK_DIR)/5_1_global_place.def: $(call bank_stage_inputs,global_place,$(BANK_DIR)/4_scan_swap.def $(bank_first_final)) $(BANK_DIR)/settings/place.txt
+bank_place_script = $(if $(bank_first_derive),derive_place,global_place)
+$(BANK_DIR)/5_1_global_place.def: $(call bank_stage_inputs,$(bank_place_script),$(BANK_DIR)/4_scan_swap.def $(bank_first_final) $(if $(bank_first_derive),flow/bank/derive.py)) \
+    $(BANK_DIR)/settings/place.txt
+	$(if $(bank_first_derive),$(PYTHON) flow/bank/derive.py $(bank_first_final) $(BANK_DIR)/4_scan_swap.def $(BANK_DIR)/5_0_derive.txt $(BANK_DERIVE_DEPTH) $(BANK_LEFS) \
+	  > $(BANK_LOGS)/5_0_derive.log 2>&1 || { cat $(BANK_LOGS)/5_0_derive.log; exit 1; }; cat $(BANK_LOGS)/5_0_derive.log)
 	$(call timed,$(BANK_LOGS),5_1_global_place) env $(BANK_LAYOUT_ENV) FLOW_FIRST_FINAL=$(or $(bank_first_final),none) BANK_FIRST_START=$(BANK_FIRST_START) \
-	  $(call run_layout,flow/bank/global_place.tcl,$(BANK_LOGS)/5_1_global_place.log)
-$(BANK_DIR)/5_2_scan_stitch.def: $(call bank_stage_inputs,scan_stitch,$(BANK_DIR)/5_1_global_place.def)
+	  FLOW_FIRST_PLACES=$(if $(bank_first_derive),$(BANK_DIR)/5_0_derive.txt,none) \
+	  $(call run_layout,flow/bank/$(bank_place_script).tcl,$(BANK_LOGS)/5_1_global_place.log)
+$(BANK_DIR)/5_2_scan_stitch.def: $(call bank_stage_inputs,scan_stitch,$(BANK_DIR)/5_1_global_place.def $(if $(bank_first_logic),$(FIRST_BUILD)/tcc_bank/5_2_scan_stitch.def))
 	$(call timed,$(BANK_LOGS),5_2_scan_stitch) env $(BANK_LAYOUT_ENV) \
 	  $(call run_layout,flow/bank/scan_stitch.tcl,$(BANK_LOGS)/5_2_scan_stitch.log)
 $(BANK_DIR)/5_3_place.def: $(call bank_stage_inputs,detail_place,$(BANK_DIR)/5_2_scan_stitch.def)
@@ -112,10 +126,13 @@ $(BANK_DIR)/5_3_place.def: $(call bank_stage_inputs,detail_place,$(BANK_DIR)/5_2
 # and the fast corner together
 BANK_CLOCK_LAYERS ?= M4-M5
 BANK_ALLOW_OVERFLOW ?= 0
+# the hold repair at global routing may add buffers up to this share of the cells; a derived bank
+# brings the first revision's hold buffers, which the placement's repair takes out with an ideal clock
+BANK_HOLD_BUFFER_PERCENT ?= $(if $(bank_first_derive),20,10)
 BANK_ROUTE_ENV = $(BANK_LAYOUT_ENV) FLOW_CORNERS="SS FF" FLOW_CLOCK_LAYERS=$(BANK_CLOCK_LAYERS) \
-  BANK_ALLOW_OVERFLOW=$(BANK_ALLOW_OVERFLOW)
+  BANK_ALLOW_OVERFLOW=$(BANK_ALLOW_OVERFLOW) BANK_HOLD_BUFFER_PERCENT=$(BANK_HOLD_BUFFER_PERCENT)
 $(BANK_DIR)/settings/route.txt: FORCE
-	$(call settings,CLOCK_LAYERS=$(BANK_CLOCK_LAYERS))
+	$(call settings,CLOCK_LAYERS=$(BANK_CLOCK_LAYERS)$(if $(filter-out 10,$(BANK_HOLD_BUFFER_PERCENT)), HOLD_BUFFERS=$(BANK_HOLD_BUFFER_PERCENT)))
 $(BANK_DIR)/7_cts.def: $(call bank_stage_inputs,cts,$(BANK_DIR)/5_3_place.def) $(BANK_DIR)/settings/route.txt
 	$(call timed,$(BANK_LOGS),7_cts) env $(BANK_ROUTE_ENV) $(call run_layout,flow/bank/cts.tcl,$(BANK_LOGS)/7_cts.log)
 	@grep '^cts:' $(BANK_LOGS)/7_cts.log | tail -4

@@ -13,10 +13,13 @@ file mkdir $out
 # counts the time behind it, so the macros are clocked with the registers and
 # get no tree of their own.
 set clock_net [[$block findBTerm core_clk] getNet]
+# A bank derived from the first revision's final layout (BANK_FIRST_TREE) has the first revision's
+# tree, its macro and channel buffers included, at derived places: nothing is built here.
+set derived_tree [flow_env BANK_FIRST_TREE 0]
 set macro_buffer [flow_env BANK_MACRO_CLOCK_BUFFER BUFx4f_ASAP7_75t_L]
 set macro_pins {}
 foreach iterm [$clock_net getITerms] {
-  if {![[[$iterm getInst] getMaster] isBlock]} continue
+  if {$derived_tree || ![[[$iterm getInst] getMaster] isBlock]} continue
   lappend macro_pins $iterm
   set name clkbuf_[string map {. _} [[$iterm getInst] getName]]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_buffer] $name]
@@ -66,6 +69,7 @@ foreach inst [$block getInsts] {
 }
 set channel_buffer [flow_env BANK_CHANNEL_CLOCK_BUFFER BUFx4f_ASAP7_75t_L]
 set channel_buffers {}
+if {$derived_tree} { set clock_sources {} }
 foreach net $clock_sources {
   set driver_side open
   set driver_y 0
@@ -123,8 +127,14 @@ puts "cts: [llength $channel_buffers] buffers at the channel mouths for clock ne
 # close to the mean arrival.
 set clock_buffers {}
 foreach size {4f 6f 8 12f 16f 24} { lappend clock_buffers BUFx${size}_ASAP7_75t_L }
-clock_tree_synthesis -buf_list $clock_buffers -max_slew [flow_env BANK_CLOCK_SLEW 45] \
-  -max_skew [flow_env BANK_CLOCK_SKEW 30] -apply_ndr none
+if {$derived_tree} {
+  set clock_count 0
+  foreach net [$block getNets] { if {[$net getSigType] eq "CLOCK"} { incr clock_count } }
+  puts "cts: the first revision's tree kept, $clock_count clock nets"
+} else {
+  clock_tree_synthesis -buf_list $clock_buffers -max_slew [flow_env BANK_CLOCK_SLEW 45] \
+    -max_skew [flow_env BANK_CLOCK_SKEW 30] -apply_ndr none
+}
 
 # port budgets from the mean arrival of the built tree
 set ::clock_tree_built 1

@@ -6,10 +6,12 @@ register. What the layout makes anew for its own placement is left out: every bu
 repair, hold, clock tree, the SRAM and channel clock buffers) and the taps. A buffer's nets are
 joined into one, which keeps a port's name where the buffer stood at a port.
 
-    first_logic.py FIRST_FINAL.v OUT.v [--keep-buffers FIRST_FINAL.def]
+    first_logic.py FIRST_FINAL.v OUT.v [--keep-buffers FIRST_FINAL.def | --keep-all]
 
 With --keep-buffers only the clock tree's buffers (those that drive a clock net of the DEF) and the
 taps are left out, and every other cell stays, so that the first revision's places can be kept.
+With --keep-all only the taps are left out: the netlist is the first revision's final netlist, its
+clock tree included, for a bank whose places are derived from the first revision's (derive.py).
 
 Prints what it removed; stops where a buffer joins two ports or where a joined net would have two
 drivers.
@@ -48,7 +50,7 @@ def clock_nets(def_path):
     return found
 
 
-def main(source, target, keep_def=None):
+def main(source, target, keep_def=None, keep_all=False):
     clocks = clock_nets(keep_def) if keep_def else None
     with open(source) as stream:
         text = stream.read()
@@ -95,6 +97,9 @@ def main(source, target, keep_def=None):
     removed = Counter()
     kept = []
     for master, inst, connections in instances:
+        if keep_all and BUFFER.match(master):
+            kept.append((master, inst, connections))
+            continue
         if clocks is not None and BUFFER.match(master):
             output = net_key(dict(connections).get("Y", "")).lstrip("\\")
             if output not in clocks:
@@ -123,7 +128,7 @@ def main(source, target, keep_def=None):
     outputs = {"Y", "QN", "Q", "CON", "SN", "GCLK"}
     inverter = re.compile(r"^(INV|CKINVDC)\w*_ASAP7_75t_\w+$")
     pairs = 0
-    while clocks is None:
+    while clocks is None and not keep_all:
         loads = Counter()
         reader = {}
         for index, (master, inst, connections) in enumerate(kept):
@@ -221,5 +226,7 @@ if __name__ == "__main__":
         main(*sys.argv[1:])
     elif len(sys.argv) == 5 and sys.argv[3] == "--keep-buffers":
         main(sys.argv[1], sys.argv[2], sys.argv[4])
+    elif len(sys.argv) == 4 and sys.argv[3] == "--keep-all":
+        main(sys.argv[1], sys.argv[2], keep_all=True)
     else:
         sys.exit(__doc__)

@@ -44,7 +44,7 @@ report_clock_skew -digits 1 > $out/skew_balanced.rpt
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin [flow_env BANK_SETUP_MARGIN 10]
-repair_timing -hold -hold_margin [flow_env BANK_HOLD_MARGIN 5] -max_buffer_percent 10
+repair_timing -hold -hold_margin [flow_env BANK_HOLD_MARGIN 5] -max_buffer_percent [flow_env BANK_HOLD_BUFFER_PERCENT 10]
 detailed_placement
 global_route -end_incremental -allow_congestion
 
