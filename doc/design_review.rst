@@ -267,9 +267,11 @@ layout rows rest on its trial placement at ``DEPTH`` = 8 and are run again at
        read from its stitched layout. The top does so, and its repair keeps
        the logic in both revisions. The bank, stitched so, overflowed its
        global routes, and keeping the logic through its repair left it with
-       router markers, so its chains still follow its own placement.
+       router markers, so its chains still follow its own placement. A bank
+       derived from the first revision's final netlist, tree and places kept
+       the chains and passed the logic item, but did not route either.
      - frozen logic item of the second revision's sign-off runs, scan shift
-       script (run release_1_1)
+       script (run release_1_1; run second_revision_derived_netlist)
      - top passes (frozen logic PASS); bank open (signoff/pending)
    * - C7
      - A partition's port-register clocking depended on its outline: in the

@@ -979,8 +979,11 @@ logic through the bank's placement repair left the first revision's bank with
 2,684 router markers (run boundary_skew). Laid out from the first revision's
 whole final logic (``BANK_FIRST_LOGIC=1``, its chains included), the bank kept
 that logic register by register but left 5,878 to 13,143 router markers, from
-every placement start tried (run first_logic). The banks of the two revisions
-therefore need their own patterns.
+every placement start tried (run first_logic). Derived from the first revision's
+final netlist, clock tree and places, with the rows lost in the north part made up
+in the channels below it, the bank again kept the logic but its rows were 0.78 full
+and left 16,308 to 86,819 router markers (run second_revision_derived_netlist). The
+banks of the two revisions therefore need their own patterns.
 ``scripts/compare_pins.py`` holds the final DEF of each level to the first
 revision's: signal pins on the west, east and south edges must be equal in
 layer, shape and place, and north ones equal but for the lower edge. Supply

@@ -109,6 +109,10 @@ run                                     date        stage reached          WNS p
 `release_1_1`_ tcc_top-rev2 before fix  2026-12-26  sign-off, record       +16.2     0          +3.4 FF   0         0       6,929
 `release_1_1`_ tcc_top-rev2             2026-12-26  sign-off, release      +16.2     0          +3.4 FF   0         0       6,929
 `release_1_1`_ second revision          2026-12-26  flat, own scripts      +1.3      0          +3.5 FF   --        --      --
+`second_revision_derived_netlist`_ 2    2026-12-26  detailed route         -694.9    -22357.6   -78.2 FF  0         16308   --
+`second_revision_derived_netlist`_ 5    2026-12-26  detailed route         -92.2     -765.3     -56.9 FF  18        42015   --
+`second_revision_derived_netlist`_ 6    2026-12-26  detailed route         -570.1    -56751.8   +0.2 FF   8         52043   --
+`second_revision_derived_netlist`_ 7    2026-12-26  detailed route         -58.9     -587.1     +9.0 FF   65        86819   --
 ======================================  ==========  =====================  ========  =========  ========  ========  ======  ========
 
 DRC is not counted before detailed routing, and from routing on it is the router checker's marker
@@ -161,3 +165,4 @@ marked FF. The top's rows rest on a stand-in or on the placed bank's abstract an
 .. _first_logic: first_logic.rst
 .. _release_1_0_final: release_1_0_final.rst
 .. _release_1_1: release_1_1.rst
+.. _second_revision_derived_netlist: second_revision_derived_netlist.rst

@@ -19,8 +19,9 @@ min = 211.949
 max = 211.951
 
 # Held against the first revision's routed bank: the ports, every west and south
-# pin's shape, the pins' edges and order, and the logic, since the scan chains
-# are the first revision's, read from its stitched layout. Left out, because the
+# pin's shape, the pins' edges and order, and the logic, which the second
+# revision keeps by specification (the same netlist and scan chains); this bank's
+# logic item is open in signoff/pending. Left out, because the
 # strip changes them: the outline, 7.830 um lower; placement, base layers and the
 # clock tree, since every cell is placed and the tree built again in the shorter
 # core; and the netlist, whose repair buffers and sizes follow that placement.

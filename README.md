@@ -95,7 +95,10 @@ made from it. Release 1.1 supersedes release 1.0 (commit `778be9d`, run release_
 [runs/release_1_0_final.rst](runs/release_1_0_final.rst)), whose second revision missed the
 boundary skew on 12 of 32 items and the clock-path transition at 150.5 ps; the first revision's
 bank is byte for byte that of release 1.0. Commit `f7aa4ff` after it only restructures the bank ECO
-script; both banks rebuilt at that commit gave the release's final DEFs (same MD5).
+script; both banks rebuilt at that commit gave the release's final DEFs (same MD5). Commit
+`3f586eb` adds an option, left off, for a bank derived from the first revision's final layout
+(run second_revision_derived_netlist); both revisions' banks rebuilt with its scripts again gave
+the release's final DEFs, and the tops do not read those scripts.
 
 | revision | signed off | open, with its figure |
 |---|---|---|
@@ -135,8 +138,11 @@ Open:
   rebuilds other cones than the first revision's, since the first revision's chain order
   overflowed its global routes, keeping the logic left the first revision's bank unroutable, and
   a bank laid out from the first revision's whole final logic passed the item but did not route
-  ([runs/first_logic.rst](runs/first_logic.rst)); one set of test patterns therefore does not
-  serve both revisions' banks;
+  ([runs/first_logic.rst](runs/first_logic.rst)), nor did one whose netlist, clock tree and places
+  were all derived from the first revision's final layout (16,308 to 86,819 router markers,
+  [runs/second_revision_derived_netlist.rst](runs/second_revision_derived_netlist.rst), commit
+  `3f586eb`, an option left off); one set of test patterns therefore does not serve both
+  revisions' banks;
 - top survivor 18 and bank survivor 94 stand without a killing test (top 18's precondition is
   now checked in every bench run), and bank 5 is proved equal only over a bounded window;
 - the first revision's top meets hold at FF by 0.6 ps only, and the second revision's flat setup
