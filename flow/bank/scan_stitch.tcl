@@ -9,7 +9,8 @@ flow_load 5_1_global_place
 # not fed from the flop before it.
 if {[flow_env BANK_KEEP_LOGIC 0]} {
   set block [ord::get_db_block]
-  # true when net b is net a or is reached from it through buffers and inverters
+  # true when net b is net a or is reached from it through buffers and inverters (the floorplan
+  # check, scripts/check_floorplan.tcl, keeps its own such walk, apart from the flow it judges)
   proc reaches {a b} {
     set front [list $a]
     for {set depth 0} {$depth < 12 && [llength $front]} {incr depth} {
