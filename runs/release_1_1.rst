@@ -53,8 +53,10 @@ procedure. Both revisions' banks, rebuilt from their ECO stage at that commit in
 gave the same final DEFs (MD5 fbb22f1a and 973bed93); the tops do not read that script.
 Commit 3f586eb adds an option, off by default, for a second-revision bank derived from the first
 revision's final layout (run second_revision_derived_netlist), and touches the bank's stitch,
-tree, global-route and Makefile scripts behind that option. Both revisions' banks, rebuilt at that
-commit from their stitch stage in a working build (eight threads), gave the same final DEFs again.
+tree, global-route and Makefile scripts behind that option. Both revisions' banks, rebuilt with
+those scripts from their stitch stage in a working build (eight threads), gave the same final DEFs
+again; the Makefile was changed after that rebuild only in a comment and in a route setting that
+writes the same settings file (checked equal for both revisions).
 
 The lock check is not applicable in a clone that has no locked files beside it; ``signoff lock``
 in the project's own checkout gives ``LOCK PASS``. Its N/A line, which names the folder of the

@@ -54,7 +54,10 @@ Trials
 ------
 
 Working clones on 2026-12-26, seven or eight threads, with the first revision's layouts of
-release 1.1 (its final DEF unchanged, MD5 fbb22f1a). ``BANK_ALLOW_OVERFLOW=1`` let trials go on
+release 1.1 (its final DEF unchanged, MD5 fbb22f1a). Trials 1 to 4 ran earlier versions of
+``derive.py`` than the committed one (the first two without the region below the north part,
+the next two without the placement blockages and the sites' grid at blockage edges); trials 5
+to 7 ran the committed script. ``BANK_ALLOW_OVERFLOW=1`` let trials go on
 past an overflowing global route so that the router's markers could be counted. "Flow's repair"
 means the placement and global-route stages as committed; "routed only" means a trial copy of
 those two stages (not kept) that left out the placement repair, the rebalancing of the tree and

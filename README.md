@@ -139,9 +139,9 @@ Open:
   overflowed its global routes, keeping the logic left the first revision's bank unroutable, and
   a bank laid out from the first revision's whole final logic passed the item but did not route
   ([runs/first_logic.rst](runs/first_logic.rst)), nor did one whose netlist, clock tree and places
-  were all derived from the first revision's final layout (16,308 to 86,819 router markers,
-  [runs/second_revision_derived_netlist.rst](runs/second_revision_derived_netlist.rst), commit
-  `3f586eb`, an option left off); one set of test patterns therefore does not serve both
+  were all derived from the first revision's final layout (16,308 to 86,819 router markers in
+  seven trials of working versions of the option committed, left off, as `3f586eb`,
+  [runs/second_revision_derived_netlist.rst](runs/second_revision_derived_netlist.rst)); one set of test patterns therefore does not serve both
   revisions' banks;
 - top survivor 18 and bank survivor 94 stand without a killing test (top 18's precondition is
   now checked in every bench run), and bank 5 is proved equal only over a bounded window;
