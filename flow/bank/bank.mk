@@ -31,6 +31,16 @@ BANK_PLACE_OPTIONS ?= -routability_driven -routability_target_rc_metric 0.8 -rou
 BANK_EQUIV_SECONDS ?= 600
 
 BANK_SYNTH := $(BANK_DIR)/1_synth/tcc_bank.v
+# Both revisions hold one bank netlist. The second revision's bank is laid out in its shorter core
+# (synthesized, placed, stitched, repaired and routed there), and the first revision's bank is that
+# final layout with the north strip added (flow/bank/add_strip.py and add_strip.tcl): the same cells
+# in the same places, the same wires, the north pins' nets routed again to the pins one strip
+# higher, taps and fill in the strip's rows. Its own placement (stages 2 to 5) is still made, since
+# the second revision sizes its strip from it. BANK_FROM_SECOND=0 lays the first revision's bank out
+# on its own, as release 1.1 did.
+BANK_FROM_SECOND ?= 1
+bank_from_second := $(and $(filter 1,$(REVISION)),$(filter 1,$(BANK_FROM_SECOND)))
+SECOND_BUILD := $(FIRST_BUILD)/rev2
 # BANK_FIRST_LOGIC=1 lays the second revision out from the first revision's final logic (1_first:
 # its netlist less buffers, taps and inverter pairs, with its scan chains), starting from its places
 # (BANK_FIRST_START: incremental, loose or none), or with every place derived from its final layout
@@ -70,11 +80,13 @@ $(BANK_DIR)/settings/place.txt: FORCE
 # 1 synthesis, in the second revision the first revision's netlist
 ifeq ($(REVISION),2)
 $(eval $(call first_revision_netlist,tcc_bank))
-# the strip is sized from the first revision's placement, the pins come from its floorplan, and the
-# logic, scan chains and places from its final layout, all brought up to date there first
-$(FIRST_BUILD)/tcc_bank/5_3_place.def $(FIRST_BUILD)/tcc_bank/2_floorplan.def $(FIRST_BUILD)/tcc_bank/final.def \
-    $(FIRST_BUILD)/tcc_bank/final.v $(FIRST_BUILD)/tcc_bank/5_2_scan_stitch.def &: FORCE
-	$(MAKE) --no-print-directory REVISION=1 $(FIRST_BUILD)/tcc_bank/5_3_place.def $(FIRST_BUILD)/tcc_bank/final.def
+# the strip is sized from the first revision's placement and the pins come from its floorplan, both
+# brought up to date there first; with BANK_FIRST_LOGIC=1 the logic, scan chains and places come
+# from the first revision's own final layout (BANK_FROM_SECOND=0 there)
+bank_first_files := $(FIRST_BUILD)/tcc_bank/5_3_place.def $(FIRST_BUILD)/tcc_bank/2_floorplan.def \
+  $(if $(bank_first_logic),$(FIRST_BUILD)/tcc_bank/final.def $(FIRST_BUILD)/tcc_bank/final.v $(FIRST_BUILD)/tcc_bank/5_2_scan_stitch.def)
+$(bank_first_files) &: FORCE
+	$(MAKE) --no-print-directory REVISION=1 $(FIRST_BUILD)/tcc_bank/5_3_place.def $(if $(bank_first_logic),BANK_FROM_SECOND=0 $(FIRST_BUILD)/tcc_bank/final.def)
 # the first revision's final netlist less its buffers, taps and inverter pairs
 $(BANK_DIR)/1_first/tcc_bank.v: $(call hashes,$(FIRST_BUILD)/tcc_bank/final.v $(FIRST_BUILD)/tcc_bank/final.def flow/bank/first_logic.py) \
     $(BANK_DIR)/settings/place.txt
@@ -132,22 +144,51 @@ BANK_HOLD_BUFFER_PERCENT ?= $(if $(bank_first_derive),20,10)
 BANK_ROUTE_ENV = $(BANK_LAYOUT_ENV) FLOW_CORNERS="SS FF" FLOW_CLOCK_LAYERS=$(BANK_CLOCK_LAYERS) \
   BANK_ALLOW_OVERFLOW=$(BANK_ALLOW_OVERFLOW) BANK_HOLD_BUFFER_PERCENT=$(BANK_HOLD_BUFFER_PERCENT)
 $(BANK_DIR)/settings/route.txt: FORCE
-	$(call settings,CLOCK_LAYERS=$(BANK_CLOCK_LAYERS)$(if $(filter-out 10,$(BANK_HOLD_BUFFER_PERCENT)), HOLD_BUFFERS=$(BANK_HOLD_BUFFER_PERCENT)))
+	$(call settings,CLOCK_LAYERS=$(BANK_CLOCK_LAYERS)$(if $(filter-out 10,$(BANK_HOLD_BUFFER_PERCENT)), HOLD_BUFFERS=$(BANK_HOLD_BUFFER_PERCENT))$(if $(bank_from_second), FROM_SECOND))
 $(BANK_DIR)/7_cts.def: $(call bank_stage_inputs,cts,$(BANK_DIR)/5_3_place.def) $(BANK_DIR)/settings/route.txt
 	$(call timed,$(BANK_LOGS),7_cts) env $(BANK_ROUTE_ENV) $(call run_layout,flow/bank/cts.tcl,$(BANK_LOGS)/7_cts.log)
 	@grep '^cts:' $(BANK_LOGS)/7_cts.log | tail -4
 $(BANK_DIR)/8_global_route.def: $(call bank_stage_inputs,global_route,$(BANK_DIR)/7_cts.def $(LAYOUT_HOOKS)) $(BANK_DIR)/settings/route.txt
 	$(call timed,$(BANK_LOGS),8_global_route) env $(BANK_ROUTE_ENV) $(call run_layout,flow/bank/global_route.tcl,$(BANK_LOGS)/8_global_route.log)
 	@cat $(BANK_DIR)/8_global_route/summary.txt
+ifeq ($(bank_from_second),1)
+# the first revision's routed bank: the second revision's final layout, brought up to date there
+# first, in the first revision's outline, rows, pins and supply grid
+$(SECOND_BUILD)/tcc_bank/final.def $(SECOND_BUILD)/tcc_bank/logs/5_2_scan_stitch.log &: FORCE
+	$(MAKE) --no-print-directory REVISION=2 $(SECOND_BUILD)/tcc_bank/final.def
+$(BANK_DIR)/9_detail_route.def: $(call bank_stage_inputs,add_strip,$(SECOND_BUILD)/tcc_bank/final.def $(BANK_DIR)/3_pdn.def flow/bank/add_strip.py) \
+    $(BANK_DIR)/settings/route.txt
+	@mkdir -p $(BANK_LOGS)
+	$(PYTHON) flow/bank/add_strip.py $(SECOND_BUILD)/tcc_bank/final.def $(BANK_DIR)/3_pdn.def $(BANK_DIR)/9_0_add_strip.def \
+	  > $(BANK_LOGS)/9_0_add_strip.log 2>&1 || { cat $(BANK_LOGS)/9_0_add_strip.log; exit 1; }
+	@cat $(BANK_LOGS)/9_0_add_strip.log
+	$(call timed,$(BANK_LOGS),9_detail_route) env $(BANK_ROUTE_ENV) BANK_STRIP_DEF=$(BANK_DIR)/9_0_add_strip.def \
+	  $(call run_layout,flow/bank/add_strip.tcl,$(BANK_LOGS)/9_detail_route.log)
+	@grep '^add_strip:' $(BANK_LOGS)/9_detail_route.log
+# the scan-shift script traces the chains that the second revision stitched
+SO_BANK_STITCH_LOG ?= $(SECOND_BUILD)/tcc_bank/logs/5_2_scan_stitch.log
+# The strip script must be seen to fail: a copy of the second revision's final layout whose first
+# north pin stands one M5 track east of the first revision's.
+bank-add-strip-broken: $(SECOND_BUILD)/tcc_bank/final.def $(BANK_DIR)/3_pdn.def
+	awk '/^ *- stb_bucket\[0\] \+ NET/ { pin = 1 } pin && /(PLACED|FIXED) \(/ { $$4 = $$4 + 144; pin = 0 } { print }' $< > $(BANK_DIR)/strip_broken_second.def
+	@if cmp -s $< $(BANK_DIR)/strip_broken_second.def; then echo "broken copy not made"; exit 1; fi
+	@if $(PYTHON) flow/bank/add_strip.py $(BANK_DIR)/strip_broken_second.def $(BANK_DIR)/3_pdn.def $(BANK_DIR)/strip_broken.def \
+	  > $(BANK_LOGS)/add_strip_broken.log 2>&1; then cat $(BANK_LOGS)/add_strip_broken.log; echo "add_strip passed a moved pin"; exit 1; fi
+	@cat $(BANK_LOGS)/add_strip_broken.log
+	@grep -q 'stb_bucket\[0\] stands at another x' $(BANK_LOGS)/add_strip_broken.log || { echo "add_strip failed for another reason"; exit 1; }
+	@echo "add_strip failed on the moved pin, as it must"
+else
 $(BANK_DIR)/9_detail_route.def: $(call bank_stage_inputs,detail_route,$(BANK_DIR)/8_global_route.def) $(BANK_DIR)/settings/route.txt
 	$(call timed,$(BANK_LOGS),9_detail_route) env $(BANK_ROUTE_ENV) $(call run_layout,flow/bank/detail_route.tcl,$(BANK_LOGS)/9_detail_route.log)
 	@grep '^detail_route:' $(BANK_LOGS)/9_detail_route.log
+endif
 $(BANK_DIR)/10_fill.def: $(call bank_stage_inputs,fill,$(BANK_DIR)/9_detail_route.def) $(BANK_DIR)/settings/route.txt
 	$(call timed,$(BANK_LOGS),10_fill) env $(BANK_ROUTE_ENV) $(call run_layout,flow/bank/fill.tcl,$(BANK_LOGS)/10_fill.log)
 	@grep '^fill:' $(BANK_LOGS)/10_fill.log
 $(BANK_DIR)/final.def $(BANK_DIR)/final.v $(BANK_DIR)/final.spef &: $(call bank_stage_inputs,eco,$(BANK_DIR)/10_fill.def $(LAYOUT_HOOKS)) \
     $(BANK_DIR)/settings/route.txt
-	$(call timed,$(BANK_LOGS),11_eco) env $(BANK_ROUTE_ENV) $(call run_layout,flow/bank/eco.tcl,$(BANK_LOGS)/11_eco.log)
+	$(call timed,$(BANK_LOGS),11_eco) env $(BANK_ROUTE_ENV) $(if $(bank_from_second),BANK_KEEP_LOGIC=1) \
+	  $(call run_layout,flow/bank/eco.tcl,$(BANK_LOGS)/11_eco.log)
 	@grep '^eco:' $(BANK_LOGS)/11_eco.log
 
 # GDS from the final database, the kit's cells kept as instances
@@ -238,7 +279,7 @@ bank-early: $(BANK_EARLY_DEF)
 	signoff run signoff/tcc_bank.toml --early $< --out $(BANK_DIR)/early
 
 .PHONY: bank-synth bank-floorplan bank-pdn bank-scan-swap bank-global-place bank-stitch bank-place bank-cts bank-global-route bank-detail-route bank-fill bank-final bank-gds bank bank-timing \
-  bank-equiv bank-check-floorplan bank-check-floorplan-broken bank-check-strip-broken bank-picture bank-abstract bank-views bank-early ci-bank
+  bank-equiv bank-check-floorplan bank-check-floorplan-broken bank-check-strip-broken bank-add-strip-broken bank-picture bank-abstract bank-views bank-early ci-bank
 bank-synth: $(BANK_DIR)/synth.v
 bank-floorplan: $(BANK_DIR)/2_floorplan.def
 bank-pdn: $(BANK_DIR)/3_pdn.def
