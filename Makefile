@@ -39,12 +39,14 @@ macro_libs = $(foreach macro,$(1),$(ASAP7_LIB_DIR)/$(macro).lib)
 DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* SDF* ICG*
 
 # A stage is redone when the content of an input changes. Each input has a
-# hash file that is rewritten only when the hash differs.
+# hash file that is rewritten only when the hash differs. The new hash goes to a
+# file of this shell's own, so that two make calls that hash the same input at
+# once (one revision's make calling the other's) do not take each other's file.
 HASH_DIR := $(BUILD)/hash
 $(HASH_DIR)/%.sha: % FORCE
 	@mkdir -p $(@D)
-	@sha256sum $< | cut -d' ' -f1 > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $< | cut -d' ' -f1 > $@.$$$$.new && \
+	  if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 hashes = $(addprefix $(HASH_DIR)/,$(addsuffix .sha,$(1)))
 
 # $(call settings,TEXT): body of a rule whose file holds the settings of a stage

@@ -31,14 +31,19 @@ BANK_PLACE_OPTIONS ?= -routability_driven -routability_target_rc_metric 0.8 -rou
 BANK_EQUIV_SECONDS ?= 600
 
 BANK_SYNTH := $(BANK_DIR)/1_synth/tcc_bank.v
-# Both revisions hold one bank netlist. The second revision's bank is laid out in its shorter core
-# (synthesized, placed, stitched, repaired and routed there), and the first revision's bank is that
-# final layout with the north strip added (flow/bank/add_strip.py and add_strip.tcl): the same cells
-# in the same places, the same wires, the north pins' nets routed again to the pins one strip
-# higher, taps and fill in the strip's rows. Its own placement (stages 2 to 5) is still made, since
-# the second revision sizes its strip from it. BANK_FROM_SECOND=0 lays the first revision's bank out
-# on its own, as release 1.1 did.
-BANK_FROM_SECOND ?= 1
+# BANK_FROM_SECOND=1 gives both revisions one bank netlist. The second revision's bank is laid out
+# in its shorter core (synthesized, placed, stitched, repaired and routed there), and the first
+# revision's bank is that final layout with the north strip added (flow/bank/add_strip.py and
+# add_strip.tcl): the same cells in the same places, the same wires, the north pins' nets routed
+# again to the pins one strip higher, taps and fill in the strip's rows. Its own placement (stages 2
+# to 5) is still made, since the second revision sizes its strip from it. It is off, and the first
+# revision's bank is laid out on its own, as in release 1.1: so made, the first revision's bank
+# routed clean and passed every sign-off check but the record, the second revision's frozen table
+# passed with the netlist, clock tree and placement kept, and the first revision's top met its
+# timing and the flat boundary skew with TOP_SPLIT_GATES and TOP_BOUNDARY_EARLIER, but the second
+# revision's top, built again on the new bank views, left 1,726 router markers in the channel under
+# the fourth bank (run shared_bank).
+BANK_FROM_SECOND ?= 0
 bank_from_second := $(and $(filter 1,$(REVISION)),$(filter 1,$(BANK_FROM_SECOND)))
 SECOND_BUILD := $(FIRST_BUILD)/rev2
 # BANK_FIRST_LOGIC=1 lays the second revision out from the first revision's final logic (1_first:

@@ -203,22 +203,65 @@ proc boundary_balance_leaves {corners limit margin max_slew} {
 
     set best $master
     set best_miss $now
-    if {![$leaf isDoNotTouch]} {
-      foreach candidate [balance_candidates $master] {
-        if {[catch {replace_cell [get_cells [$leaf getName]] $candidate}]} break
-        set miss [boundary_leaf_miss $pins $window $means $corners]
-        set slew 0.0
-        foreach pin $pins { set slew [expr {max($slew, [get_property [get_pins $pin] slew_max])}] }
-        set slew [expr {max($slew, [balance_input_slew $leaf])}]
-        if {$miss < $best_miss - 1.0 && $slew <= $slew_limit} {
-          set best $candidate
-          set best_miss $miss
+    # With TOP_BOUNDARY_EARLIER=1 (on where the banks come from the second revision's layout, run
+    # shared_bank), a driver that the earlier balance kept is let go for the swaps and kept again
+    # after them; otherwise a kept driver is not swapped.
+    set earlier_moves [flow_env TOP_BOUNDARY_EARLIER 0]
+    set kept [$leaf isDoNotTouch]
+    if {$kept && !$earlier_moves} { set candidates {} } else { set candidates [balance_candidates $master] }
+    if {$kept && $earlier_moves} { unset_dont_touch [get_cells [$leaf getName]] }
+    foreach candidate $candidates {
+      if {[catch {replace_cell [get_cells [$leaf getName]] $candidate}]} break
+      set miss [boundary_leaf_miss $pins $window $means $corners]
+      set slew 0.0
+      foreach pin $pins { set slew [expr {max($slew, [get_property [get_pins $pin] slew_max])}] }
+      set slew [expr {max($slew, [balance_input_slew $leaf])}]
+      if {$miss < $best_miss - 1.0 && $slew <= $slew_limit} {
+        set best $candidate
+        set best_miss $miss
+      }
+    }
+    if {[[$leaf getMaster] getName] ne $best} { replace_cell [get_cells [$leaf getName]] $best }
+    if {$best ne $master} { incr swaps }
+    if {$best ne $master || ($kept && $earlier_moves)} { set_dont_touch [get_cells [$leaf getName]] }
+
+    # A leaf that must come earlier than its driver's fastest size brings it is fed one stage up:
+    # its driver takes the clock from the net in front of the buffer that feeds it, where the edge
+    # passes that buffer's delay sooner. Kept only if it brings the leaf closer by a picosecond with
+    # the edges within the limit; a later round puts a delay cell in front where that overshoots.
+    set earlier 0
+    foreach corner $corners {
+      lassign [dict get $window $corner] low high
+      if {$high < 0} { set earlier 1 }
+    }
+    if {$best_miss > 0 && $earlier && $earlier_moves} {
+      set input [$leaf findITerm A]
+      set feed [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+      set parent [expr {$feed eq "NULL" ? "NULL" : [$feed getFirstOutput]}]
+      set up "NULL"
+      if {$parent ne "NULL" && [llength [[$parent getInst] getITerms]] > 0} {
+        set parent_input [[$parent getInst] findITerm A]
+        if {$parent_input ne "NULL" && [string match BUF* [[[$parent getInst] getMaster] getName]]} {
+          set up [$parent_input getNet]
         }
       }
-      if {[[$leaf getMaster] getName] ne $best} { replace_cell [get_cells [$leaf getName]] $best }
-      if {$best ne $master} {
-        set_dont_touch [get_cells [$leaf getName]]
-        incr swaps
+      if {$up ne "NULL"} {
+        set kept [$leaf isDoNotTouch]
+        if {$kept} { unset_dont_touch [get_cells [$leaf getName]] }
+        $input disconnect
+        $input connect $up
+        set miss [boundary_leaf_miss $pins $window $means $corners]
+        set slew [balance_input_slew $leaf]
+        foreach pin $pins { set slew [expr {max($slew, [get_property [get_pins $pin] slew_max])}] }
+        if {$miss < $best_miss - 1.0 && $slew <= $slew_limit} {
+          puts [format "boundary: leaf %s fed from %s, one stage up: %.1f ps outside, was %.1f" $net [$up getName] $miss $best_miss]
+          set best_miss $miss
+          incr swaps
+        } else {
+          $input disconnect
+          $input connect $feed
+        }
+        if {$kept} { set_dont_touch [get_cells [$leaf getName]] }
       }
     }
 

@@ -19,6 +19,92 @@ foreach inst [$block getInsts] {
     [$inst findITerm clk] disconnect
 }
 
+# A clock gate whose registers spread over the die has a deep tree below it, so that its own clock
+# pin sees the edge long before the registers do and the path into its enable loses that time: the
+# ingress unit's head gate, with 200 registers from the west edge to the north channel (318 x 142 um),
+# was clocked 243 ps before them at SS, and the enable from upd_valid missed setup by 20.9 ps once
+# the first revision's bank came from the second revision's layout. Such a gate (its registers'
+# box over 400 um in half-perimeter) is cloned: its registers are split in two groups by place, each
+# group gets its own copy of the gate at its centre, on the same clock, enable and test enable, and
+# the tree below each copy is then shallow. The frozen logic item allows cloned gates. It is off
+# (TOP_SPLIT_GATES=0) unless the banks come from the second revision's layout (run shared_bank).
+proc cts_split_clock_gates {limit_um} {
+    set block [ord::get_db_block]
+    set limit [ord::microns_to_dbu $limit_um]
+    set split 0
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set gclk [[$inst findITerm GCLK] getNet]
+        set loads {}
+        foreach iterm [$gclk getITerms] {
+            if {[$iterm getInst] ne $inst} { lappend loads $iterm }
+        }
+        if {[llength $loads] < 2} continue
+        set points {}
+        foreach iterm $loads {
+            lassign [$iterm getAvgXY] ok x y
+            lappend points [list $x $y $iterm]
+        }
+        set xs [lmap p $points {lindex $p 0}]
+        set ys [lmap p $points {lindex $p 1}]
+        set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+        set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        if {$width + $height <= $limit} continue
+        # two groups by place: start from the two ends of the longer side, then ten rounds of 2-means
+        set axis [expr {$width >= $height ? 0 : 1}]
+        set sorted [lsort -integer -index $axis $points]
+        set centres [list [lrange [lindex $sorted 0] 0 1] [lrange [lindex $sorted end] 0 1]]
+        for {set round 0} {$round < 10} {incr round} {
+            set groups {{} {}}
+            foreach p $points {
+                lassign $p x y
+                set best 0
+                set best_distance 1e30
+                foreach k {0 1} {
+                    lassign [lindex $centres $k] cx cy
+                    set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+                    if {$distance < $best_distance} { set best $k; set best_distance $distance }
+                }
+                lset groups $best [concat [lindex $groups $best] [list $p]]
+            }
+            set centres [lmap group $groups {
+                list [expr {round([tcl::mathop::+ {*}[lmap p $group {lindex $p 0}]] / double([llength $group]))}] \
+                     [expr {round([tcl::mathop::+ {*}[lmap p $group {lindex $p 1}]] / double([llength $group]))}]
+            }]
+        }
+        if {![llength [lindex $groups 0]] || ![llength [lindex $groups 1]]} continue
+        set name [$inst getName]
+        set clone [odb::dbInst_create $block [$inst getMaster] ${name}_clone]
+        foreach iterm [$inst getITerms] {
+            set pin [[$iterm getMTerm] getName]
+            if {$pin eq "GCLK" || [$iterm getNet] eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+            [$clone findITerm $pin] connect [$iterm getNet]
+        }
+        set net [odb::dbNet_create $block [$gclk getName]_clone]
+        $net setSigType CLOCK
+        [$clone findITerm GCLK] connect $net
+        foreach p [lindex $groups 1] {
+            set iterm [lindex $p 2]
+            $iterm disconnect
+            $iterm connect $net
+        }
+        foreach gate [list $inst $clone] centre $centres {
+            lassign $centre x y
+            $gate setLocation $x $y
+            $gate setPlacementStatus PLACED
+        }
+        puts [format "cts: %s split, %d and %d registers over %.0f x %.0f um, copies at (%.1f, %.1f) and (%.1f, %.1f) um" \
+            $name [llength [lindex $groups 0]] [llength [lindex $groups 1]] [ord::dbu_to_microns $width] [ord::dbu_to_microns $height] \
+            {*}[lmap v [concat {*}$centres] {ord::dbu_to_microns $v}]]
+        incr split
+    }
+    return $split
+}
+if {[flow_env TOP_SPLIT_GATES 0]} {
+    puts "cts: [cts_split_clock_gates 400] clock gates split"
+    detailed_placement
+}
+
 # The tree pads the top's registers to the banks' insertion, and the banks' trees are made of large
 # buffers on long wires, which slow down less from the fast to the slow corner (1.56 times for BUFx24)
 # than small ones (1.7 for BUFx4). Built of BUFx4 to BUFx12f, the top's registers came 40 ps later

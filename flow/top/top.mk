@@ -46,13 +46,19 @@ $(TOP_VIEWS)/tcc_bank.gds: FORCE
 	$(call top_take_view,$(TOP_BANK_GDS))
 
 TOP_SYNTH := $(TOP_DIR)/1_synth/tcc_top.v
+# Two steps that the first revision's top needed once its banks came from the second revision's
+# layout (run shared_bank), off otherwise: clock gates whose registers spread far are cloned before
+# the tree (TOP_SPLIT_GATES), and the ECO's boundary balance may swap drivers that the balance of the
+# means kept and feed a leaf one stage up where it must come earlier (TOP_BOUNDARY_EARLIER).
+TOP_SPLIT_GATES ?= $(BANK_FROM_SECOND)
+TOP_BOUNDARY_EARLIER ?= $(BANK_FROM_SECOND)
 TOP_LAYOUT_ENV = FLOW_PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DESIGN=tcc_top FLOW_BUILD=$(TOP_DIR) \
   FLOW_THREADS=$(TOP_THREADS) FLOW_MACROS="$(TOP_MACROS)" FLOW_NETLIST=$(TOP_SYNTH) FLOW_SDC=$(TOP_SDC) \
   FLOW_MAX_LAYER=M7 TOP_BANK_LEF=$(top_bank_lef) TOP_BANK_LIB=$(or $(top_bank_view),none) TOP_PLACE_DENSITY=$(TOP_PLACE_DENSITY) \
   $(foreach corner,$(TOP_CORNERS),TOP_BANK_LIB_$(corner)=$(or $(filter %_$(corner).lib,$(top_bank_views)),none)) \
   $(foreach corner,$(TOP_CORNERS),TOP_BANK_CLOCK_$(corner)=$(or $(filter %_$(corner).clock,$(top_bank_clocks)),none)) \
   $(foreach corner,$(TOP_CORNERS),TOP_BANK_PORTS_$(corner)=$(or $(filter %_$(corner).ports,$(top_bank_ports)),none)) \
-  TOP_BANK_GDS=$(or $(top_bank_gds),none)
+  TOP_BANK_GDS=$(or $(top_bank_gds),none) TOP_SPLIT_GATES=$(TOP_SPLIT_GATES) TOP_BOUNDARY_EARLIER=$(TOP_BOUNDARY_EARLIER)
 
 $(TOP_DIR)/settings/synth.txt: FORCE
 	$(call settings,VTS=$(ASAP7_VTS) DONT_USE=$(DONT_USE) THREADS=$(TOP_THREADS) BANK_LIB=$(TOP_BANK_LIB))
@@ -60,6 +66,8 @@ $(TOP_DIR)/settings/layout.txt: FORCE
 	$(call settings,BANK_LEF=$(TOP_BANK_LEF) BANK_LIB=$(TOP_BANK_LIB) THREADS=$(TOP_THREADS))
 $(TOP_DIR)/settings/place.txt: FORCE
 	$(call settings,DENSITY=$(TOP_PLACE_DENSITY))
+$(TOP_DIR)/settings/tree.txt: FORCE
+	$(call settings,SPLIT_GATES=$(TOP_SPLIT_GATES) BOUNDARY_EARLIER=$(TOP_BOUNDARY_EARLIER))
 
 # 1 synthesis, the banks as black boxes; in the second revision the first
 # revision's netlist
@@ -107,13 +115,14 @@ $(TOP_DIR)/5_3_place.def: $(call top_stage_inputs,detail_place,$(TOP_DIR)/5_2_sc
 # 6 clock tree, 7 routing, 8 ECO on the routed database, final: fill, parasitics, reports and GDS
 top_late_inputs = $(call top_stage_inputs,$(1),$(2)) $(top_bank_views) $(top_bank_clocks)
 
-$(TOP_DIR)/6_cts.def: $(call top_late_inputs,cts,$(TOP_DIR)/5_3_place.def)
+$(TOP_DIR)/6_cts.def: $(call top_late_inputs,cts,$(TOP_DIR)/5_3_place.def) $(TOP_DIR)/settings/tree.txt
 	$(call timed,$(TOP_LOGS),6_cts) env $(TOP_LAYOUT_ENV) $(call run_layout,flow/top/cts.tcl,$(TOP_LOGS)/6_cts.log)
 	@cat $(TOP_DIR)/reports/6_cts_summary.txt
 $(TOP_DIR)/7_route.def: $(call top_late_inputs,route,$(TOP_DIR)/6_cts.def)
 	$(call timed,$(TOP_LOGS),7_route) env $(TOP_LAYOUT_ENV) $(call run_layout,flow/top/route.tcl,$(TOP_LOGS)/7_route.log)
 	@cat $(TOP_DIR)/reports/7_global_route_summary.txt
-$(TOP_DIR)/8_eco.def: $(call top_late_inputs,eco,$(TOP_DIR)/7_route.def $(LAYOUT_HOOKS) flow/top/boundary.tcl) $(top_bank_ports)
+$(TOP_DIR)/8_eco.def: $(call top_late_inputs,eco,$(TOP_DIR)/7_route.def $(LAYOUT_HOOKS) flow/top/boundary.tcl) $(top_bank_ports) \
+    $(TOP_DIR)/settings/tree.txt
 	$(call timed,$(TOP_LOGS),8_eco) env $(TOP_LAYOUT_ENV) $(call run_layout,flow/top/eco.tcl,$(TOP_LOGS)/8_eco.log)
 	@cat $(TOP_DIR)/reports/8_eco_before.txt $(TOP_DIR)/reports/8_eco_after.txt
 # sign-off compares the final netlist with synth.v, so the final stage keeps the copy current

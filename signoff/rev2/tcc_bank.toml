@@ -18,15 +18,17 @@ figure = "die_height_um"
 min = 211.949
 max = 211.951
 
-# Held against the first revision's routed bank, which is this bank's final layout with the
-# north strip added (flow/bank/add_strip.py): the ports, every west and south pin's shape, the
-# pins' edges and order, the logic, every cell and connection, the clock tree, and every cell's
-# place. Left out, because the strip changes them: the outline, 7.830 um lower, and the base
-# layers (the strip's rows, taps and fill, and the north pins' wires). The north pins' shapes
-# come down with the edge, and their order is held by the pin comparison
-# (make REVISION=2 signoff-pins).
+# Held against the first revision's routed bank: the ports, every west and south
+# pin's shape, the pins' edges and order, and the logic, which the second
+# revision keeps by specification (the same netlist and scan chains); this bank's
+# logic item is open in signoff/pending. Left out, because the
+# strip changes them: the outline, 7.830 um lower; placement, base layers and the
+# clock tree, since every cell is placed and the tree built again in the shorter
+# core; and the netlist, whose repair buffers and sizes follow that placement.
+# The north pins' shapes come down with the edge, and their order is held by the
+# pin comparison (make REVISION=2 signoff-pins).
 [frozen]
 start = "build/tcc_bank/final.def"
-keep = ["ports", "pins", "pin_order", "logic", "netlist", "clock_tree", "placement"]
+keep = ["ports", "pins", "pin_order", "logic"]
 except = ["stb_*", "cfg_*", "walk_*"]
 reason = "the north pins move down with the north edge"
