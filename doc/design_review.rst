@@ -269,9 +269,12 @@ layout rows rest on its trial placement at ``DEPTH`` = 8 and are run again at
        global routes, and keeping the logic through its repair left it with
        router markers, so its chains still follow its own placement. A bank
        derived from the first revision's final netlist, tree and places kept
-       the chains and passed the logic item, but did not route either.
+       the chains and passed the logic item, but did not route either. The
+       first revision's bank made from the second's final layout routed and
+       kept one netlist, but the second revision's top then did not route.
      - frozen logic item of the second revision's sign-off runs, scan shift
-       script (run release_1_1; run second_revision_derived_netlist)
+       script (run release_1_1; runs second_revision_derived_netlist and
+       shared_bank)
      - top passes (frozen logic PASS); bank open (signoff/pending)
    * - C7
      - A partition's port-register clocking depended on its outline: in the

@@ -982,8 +982,15 @@ that logic register by register but left 5,878 to 13,143 router markers, from
 every placement start tried (run first_logic). Derived from the first revision's
 final netlist, clock tree and places, with the rows lost in the north part made up
 in the channels below it, the bank again kept the logic but its rows were 0.78 full
-and left 16,308 to 86,819 router markers (run second_revision_derived_netlist). The
-banks of the two revisions therefore need their own patterns.
+and left 16,308 to 86,819 router markers (run second_revision_derived_netlist).
+The other way round, the first revision's bank made from the second revision's
+final layout with the strip added (``BANK_FROM_SECOND=1``: every cell and wire
+kept, the 255 north pins' nets routed again), both banks routed clean and held
+one netlist, chain order, clock tree and set of places; but the tops' synthesis
+reads the bank's views, so both tops changed with it, and the second revision's
+top then left 1,726 router markers in the south margin under the fourth bank
+(run shared_bank). The option is off, and the banks of the two revisions
+therefore still need their own patterns.
 ``scripts/compare_pins.py`` holds the final DEF of each level to the first
 revision's: signal pins on the west, east and south edges must be equal in
 layer, shape and place, and north ones equal but for the lower edge. Supply

@@ -113,6 +113,11 @@ run                                     date        stage reached          WNS p
 `second_revision_derived_netlist`_ 5    2026-12-26  detailed route         -92.2     -765.3     -56.9 FF  18        42015   --
 `second_revision_derived_netlist`_ 6    2026-12-26  detailed route         -570.1    -56751.8   +0.2 FF   8         52043   --
 `second_revision_derived_netlist`_ 7    2026-12-26  detailed route         -58.9     -587.1     +9.0 FF   65        86819   --
+`shared_bank`_ tcc_bank                 2026-12-26  sign-off, working      +17.2     0          +2.5 FF   0         0       5,247
+`shared_bank`_ tcc_top 1                2026-12-26  final, flow            -20.9     -42.9      +3.1 FF   --        0       6,222
+`shared_bank`_ tcc_top 4                2026-12-26  sign-off slack item    +11.2     0          +0.7 FF   --        0       6,652
+`shared_bank`_ first rev. 4             2026-12-26  flat, own scripts      +1.3      0          +3.3 FF   --        --      --
+`shared_bank`_ tcc_top-rev2             2026-12-26  detailed route         -13.4     -54.4      +11.7 FF  0         1726    --
 ======================================  ==========  =====================  ========  =========  ========  ========  ======  ========
 
 DRC is not counted before detailed routing, and from routing on it is the router checker's marker
@@ -166,3 +171,4 @@ marked FF. The top's rows rest on a stand-in or on the placed bank's abstract an
 .. _release_1_0_final: release_1_0_final.rst
 .. _release_1_1: release_1_1.rst
 .. _second_revision_derived_netlist: second_revision_derived_netlist.rst
+.. _shared_bank: shared_bank.rst

@@ -56,7 +56,10 @@ revision's final layout (run second_revision_derived_netlist), and touches the b
 tree, global-route and Makefile scripts behind that option. Both revisions' banks, rebuilt with
 those scripts from their stitch stage in a working build (eight threads), gave the same final DEFs
 again; the Makefile was changed after that rebuild only in a comment and in a route setting that
-writes the same settings file (checked equal for both revisions).
+writes the same settings file (checked equal for both revisions). Commits c271ff9 and d5eae55 add
+the option ``BANK_FROM_SECOND`` and two top steps behind options, all off by default (run
+shared_bank); both revisions' levels rebuilt at commit d5eae55 from a copy of this build gave the
+same four final DEFs.
 
 The lock check is not applicable in a clone that has no locked files beside it; ``signoff lock``
 in the project's own checkout gives ``LOCK PASS``. Its N/A line, which names the folder of the

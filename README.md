@@ -22,7 +22,9 @@ second revision now meets both of those too (all 32 boundary items within 30 ps,
 91.3 ps), and every check of both its levels passes but one: **its bank's logic is not the first
 revision's** (7,706 registers differ in the frozen logic item), so at the release bars its bank
 fails and its top fails the levels item on the bank's verdict. That item stands in
-[signoff/pending](signoff/pending) with its cause. The RTL is frozen.
+[signoff/pending](signoff/pending) with its cause. A bank shared the other way round (the first
+revision's made from the second's layout) routed and held one netlist, but the second revision's
+top then did not route, so it stays an option, off (run shared_bank). The RTL is frozen.
 
 ## Targets and results
 
@@ -98,7 +100,11 @@ bank is byte for byte that of release 1.0. Commit `f7aa4ff` after it only restru
 script; both banks rebuilt at that commit gave the release's final DEFs (same MD5). Commit
 `3f586eb` adds an option, left off, for a bank derived from the first revision's final layout
 (run second_revision_derived_netlist); both revisions' banks rebuilt with its scripts again gave
-the release's final DEFs, and the tops do not read those scripts.
+the release's final DEFs, and the tops do not read those scripts. Commits `c271ff9` and `d5eae55`
+add the option `BANK_FROM_SECOND` (the first revision's bank made from the second revision's final
+layout) and two top steps behind options that follow it, all off by default (run shared_bank);
+both revisions' levels rebuilt at commit `d5eae55` from a copy of the release build gave the
+release's four final DEFs again (same MD5).
 
 | revision | signed off | open, with its figure |
 |---|---|---|
@@ -141,8 +147,15 @@ Open:
   ([runs/first_logic.rst](runs/first_logic.rst)), nor did one whose netlist, clock tree and places
   were all derived from the first revision's final layout (16,308 to 86,819 router markers in
   seven trials of working versions of the option committed, left off, as `3f586eb`,
-  [runs/second_revision_derived_netlist.rst](runs/second_revision_derived_netlist.rst)); one set of test patterns therefore does not serve both
-  revisions' banks;
+  [runs/second_revision_derived_netlist.rst](runs/second_revision_derived_netlist.rst)). The other
+  way round, the first revision's bank made from the second revision's final layout with the
+  strip added (`make BANK_FROM_SECOND=1`), both banks routed clean and the second revision's
+  frozen table passed with the netlist, clock tree and placement kept; the first revision's top,
+  built again on the new bank views, then met its timing and the flat boundary skew (all 32 items,
+  -29.8 ps worst at FF) with two new top steps, but the second revision's top left 1,726 router
+  markers in the south margin under the fourth bank, so the option is off and no new release was
+  made ([runs/shared_bank.rst](runs/shared_bank.rst), working builds). One set of test patterns
+  therefore does not serve both revisions' banks;
 - top survivor 18 and bank survivor 94 stand without a killing test (top 18's precondition is
   now checked in every bench run), and bank 5 is proved equal only over a bounded window;
 - the first revision's top meets hold at FF by 0.6 ps only, and the second revision's flat setup
