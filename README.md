@@ -151,8 +151,9 @@ Open:
   way round, the first revision's bank made from the second revision's final layout with the
   strip added (`make BANK_FROM_SECOND=1`), both banks routed clean and the second revision's
   frozen table passed with the netlist, clock tree and placement kept; the first revision's top,
-  built again on the new bank views, then met its timing and the flat boundary skew (all 32 items,
-  -29.8 ps worst at FF) with two new top steps, but the second revision's top left 1,726 router
+  built again on the new bank views, then met setup and hold in sign-off's slack item (+11.2 ps
+  and +0.7 ps) and the flat boundary skew (all 32 items, -29.8 ps worst at FF) with two new top
+  steps, but the second revision's top left 1,726 router
   markers in the south margin under the fourth bank, so the option is off and no new release was
   made ([runs/shared_bank.rst](runs/shared_bank.rst), working builds). One set of test patterns
   therefore does not serve both revisions' banks;
