@@ -143,7 +143,12 @@ with a time limit of 20 minutes each           1,726: each call ended after 70 s
 Neither of the last two was kept. The router's advice is more room at that place. The south
 margin is held at a third of the density in global placement only, and the repair buffers of the
 export records (1,270 ``rebuffer`` and 149 ``hold`` cells between x = 300 and 380 um below 25 um at
-the tree stage) land in it afterwards.
+the tree stage) land in it afterwards. One more trial (a working copy of the placement, tree and
+route scripts, not kept) held the margin under the fourth bank free of cells from detailed
+placement on, by a placement blockage over it during each legalization: only its 66 taps stayed
+there, setup at the tree stage was +13.4 ps, but the cells it pushed out crowded the margin's
+west end, global routing read up to 360% near (239.4, 13.7) um, and 143,514 router markers
+remained after three calls. Emptying the margin moves its crowd instead of removing it.
 
 Not run
 -------
@@ -164,9 +169,9 @@ clock tree and the same places. What stands in the way is the tops, whose synthe
 bank's views and so changes both revisions' top netlists: the first revision's top needs the two
 new top steps to meet timing and the 30 ps boundary skew, the latter by 0.2 ps at FF, and the
 second revision's top no longer routes in the south margin under the fourth bank. A next attempt
-would keep that margin clear of the export records' repair buffers (a placement blockage held
-through the repair stages, or the records' repeaters placed in the channels by script), and
-judge it at global route.
+would lower the demand in that margin rather than its cells: the records' repeaters placed by
+script along the channels, or the arbiter's receive slots of the fourth bank drawn east of it,
+judged at global route first.
 
 Commit d5eae55 therefore turns ``BANK_FROM_SECOND`` off and puts the two top steps behind options
 that follow it (``TOP_SPLIT_GATES``, ``TOP_BOUNDARY_EARLIER``); with them off, the flow is release
