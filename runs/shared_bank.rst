@@ -169,9 +169,15 @@ clock tree and the same places. What stands in the way is the tops, whose synthe
 bank's views and so changes both revisions' top netlists: the first revision's top needs the two
 new top steps to meet timing and the 30 ps boundary skew, the latter by 0.2 ps at FF, and the
 second revision's top no longer routes in the south margin under the fourth bank. A next attempt
-would lower the demand in that margin rather than its cells: the records' repeaters placed by
-script along the channels, or the arbiter's receive slots of the fourth bank drawn east of it,
-judged at global route first.
+would lower the demand in that margin rather than its cells. A first global route of the second
+revision's top at its tree stage (rebuilt with the committed scripts and the options on, working
+build, ``diag`` script not kept) puts guides of 1,685 nets into the margin between x = 310 and
+352 um below 13 um: 256 of them come straight from the fourth bank's export pins, 946 from
+``rebuffer`` cells and 215 from ``load_slew`` cells, so most of the demand is the repair's chains
+of repeaters along the records, each segment a net with its own pin accesses on M1 to M3 there.
+Records that the repair times on the upper layers (M6 and M7, which the margin has free), and so
+buffers less, or whose repeaters stand in the channels, would be the next trial, judged at global
+route first.
 
 Commit d5eae55 therefore turns ``BANK_FROM_SECOND`` off and puts the two top steps behind options
 that follow it (``TOP_SPLIT_GATES``, ``TOP_BOUNDARY_EARLIER``); with them off, the flow is release
