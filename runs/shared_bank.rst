@@ -175,8 +175,11 @@ build, ``diag`` script not kept) puts guides of 1,685 nets into the margin betwe
 352 um below 13 um: 256 of them come straight from the fourth bank's export pins, 946 from
 ``rebuffer`` cells and 215 from ``load_slew`` cells, so most of the demand is the repair's chains
 of repeaters along the records, each segment a net with its own pin accesses on M1 to M3 there.
-Records that the repair times on the upper layers (M6 and M7, which the margin has free), and so
-buffers less, or whose repeaters stand in the channels, would be the next trial, judged at global
+A trial that estimated signal wires on M6 and M7 in the placement repair (working copy, not
+kept) buffered only a little less (12,053 ``rebuffer`` cells against 12,820 in release 1.1's
+second-revision top) and still left 1,305 router markers there (global routing up to 151% near
+(329.5, 10.3) um). Repeaters of the records placed in the channels by script, or records that the
+bank drives from its pins at the margin's east end, would be the next trial, judged at global
 route first.
 
 Commit d5eae55 therefore turns ``BANK_FROM_SECOND`` off and puts the two top steps behind options
