@@ -33,7 +33,7 @@ Commit c271ff9 made this the default; commit d5eae55 leaves it as an option, off
   keeps release 1.1's table).
 
 ``make bank-add-strip-broken`` moves the first north pin of a copy of the second revision's final
-layout one M5 track east, and the script stopped on it:
+layout 0.144 um east, and the script stopped on it:
 
 ::
 

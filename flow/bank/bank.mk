@@ -173,7 +173,7 @@ $(BANK_DIR)/9_detail_route.def: $(call bank_stage_inputs,add_strip,$(SECOND_BUIL
 # the scan-shift script traces the chains that the second revision stitched
 SO_BANK_STITCH_LOG ?= $(SECOND_BUILD)/tcc_bank/logs/5_2_scan_stitch.log
 # The strip script must be seen to fail: a copy of the second revision's final layout whose first
-# north pin stands one M5 track east of the first revision's.
+# north pin stands 0.144 um east of the first revision's.
 bank-add-strip-broken: $(SECOND_BUILD)/tcc_bank/final.def $(BANK_DIR)/3_pdn.def
 	awk '/^ *- stb_bucket\[0\] \+ NET/ { pin = 1 } pin && /(PLACED|FIXED) \(/ { $$4 = $$4 + 144; pin = 0 } { print }' $< > $(BANK_DIR)/strip_broken_second.def
 	@if cmp -s $< $(BANK_DIR)/strip_broken_second.def; then echo "broken copy not made"; exit 1; fi
