@@ -274,7 +274,7 @@ layout rows rest on its trial placement at ``DEPTH`` = 8 and are run again at
        kept one netlist, but the second revision's top then did not route.
      - frozen logic item of the second revision's sign-off runs, scan shift
        script (run release_1_1; runs second_revision_derived_netlist and
-       shared_bank)
+       shared_bank, working builds at commits c271ff9 and d5eae55)
      - top passes (frozen logic PASS); bank open (signoff/pending)
    * - C7
      - A partition's port-register clocking depended on its outline: in the

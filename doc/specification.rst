@@ -989,7 +989,7 @@ kept, the 255 north pins' nets routed again), both banks routed clean and held
 one netlist, chain order, clock tree and set of places; but the tops' synthesis
 reads the bank's views, so both tops changed with it, and the second revision's
 top then left 1,726 router markers in the south margin under the fourth bank
-(run shared_bank). The option is off, and the banks of the two revisions
+(run shared_bank, working builds, the bank on the scripts of commit ``c271ff9``, the tops on working versions of the steps that commit ``d5eae55`` keeps behind options). The option is off, and the banks of the two revisions
 therefore still need their own patterns.
 ``scripts/compare_pins.py`` holds the final DEF of each level to the first
 revision's: signal pins on the west, east and south edges must be equal in

@@ -24,7 +24,7 @@ revision's** (7,706 registers differ in the frozen logic item), so at the releas
 fails and its top fails the levels item on the bank's verdict. That item stands in
 [signoff/pending](signoff/pending) with its cause. A bank shared the other way round (the first
 revision's made from the second's layout) routed and held one netlist, but the second revision's
-top then did not route, so it stays an option, off (run shared_bank). The RTL is frozen.
+top then did not route, so it stays an option, off (run shared_bank, working builds, the bank on the scripts of commit `c271ff9`, the tops on working versions of the steps that commit `d5eae55` keeps behind options). The RTL is frozen.
 
 ## Targets and results
 
@@ -153,9 +153,8 @@ Open:
   frozen table passed with the netlist, clock tree and placement kept; the first revision's top,
   built again on the new bank views, then met setup and hold in sign-off's slack item (+11.2 ps
   and +0.7 ps) and the flat boundary skew (all 32 items, -29.8 ps worst at FF) with two new top
-  steps, but the second revision's top left 1,726 router
-  markers in the south margin under the fourth bank, so the option is off and no new release was
-  made ([runs/shared_bank.rst](runs/shared_bank.rst), working builds). One set of test patterns
+  steps, but the second revision's top left 1,726 router markers in the south margin under the fourth bank, so the option is off and no new release was
+  made ([runs/shared_bank.rst](runs/shared_bank.rst), working builds, the bank on the scripts of commit `c271ff9`, the tops on working versions of the steps that commit `d5eae55` keeps behind options). One set of test patterns
   therefore does not serve both revisions' banks;
 - top survivor 18 and bank survivor 94 stand without a killing test (top 18's precondition is
   now checked in every bench run), and bank 5 is proved equal only over a bounded window;
