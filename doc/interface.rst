@@ -59,7 +59,7 @@ update fields are sampled only at a transfer, so the sender may change or
 withdraw an update that has not been accepted. ``upd_ready`` can be high while
 ``upd_valid`` is low.
 
-``upd_ready`` is low from the 7th ``core_clk`` edge after ``core_rst_n`` falls,
+``upd_ready`` is low from the 6th ``core_clk`` edge after ``core_rst_n`` falls,
 while the store is being cleared, and until the configuration has been received
 after the reset. A core reset discards every count that the block holds,
 including those of updates accepted up to that edge. ``upd_ready`` rises between
@@ -99,7 +99,7 @@ order is free. When an age or flush operation exports both ways of a set, way
 0's record leaves before way 1's. The export time in a record was sampled at
 least 3 ``core_clk`` edges before the record's first beat.
 
-``exp_tvalid`` is low from the 7th ``core_clk`` edge after ``core_rst_n`` falls
+``exp_tvalid`` is low from the 6th ``core_clk`` edge after ``core_rst_n`` falls
 until the reset has ended, and the reset can end a record after
 its first beat. The second beat of such a record is never sent, and the first
 beat after the reset is always the first beat of a record, with ``exp_tlast``
@@ -153,10 +153,12 @@ other address completes with ``apb_pslverr`` high and read data zero.
 
 CTRL, WALK_INTERVAL, AGE_THRESHOLD and RESIDENCE form the configuration. After a
 write to one of them, the core uses the new values within 32 ``apb_clk`` cycles
-of the write's completion, unless a reset intervenes. The core always uses a set
+of the write's completion, unless a reset intervenes. When a new WALK_INTERVAL
+applies is given in the Sundsvall-TCC specification, Walker and aging. The core always uses a set
 of values that was held in the APB registers at one time, never a mix of two.
 AGE_THRESHOLD must exceed RESIDENCE plus one walk period (256 x WALK_INTERVAL
-core cycles), which software must keep and the hardware does not check.
+core cycles, and 768 for WALK_INTERVAL below 3), which software must keep and
+the hardware does not check.
 
 STATUS.READY is set when the store has been cleared and the configuration
 received after a core reset. STATUS.INIT_BUSY is set from the core reset until
@@ -238,8 +240,9 @@ flush's records by a few cycles and is otherwise not seen at the top's ports.
 The ingress and walker reset their counters to the full value. The bank starts
 with no export credit, and the arbiter pulses ``bex_credit`` three times after
 reset and once for each slot freed later. ``bex_valid`` is high for one cycle
-per record, and records can leave in consecutive cycles. The bank's outputs are
-low while its registered reset is set. The bank ignores ``stb_valid``,
+per record, and records can leave in consecutive cycles. The bank's
+``stb_credit``, ``walk_credit`` and ``bex_valid`` are low while its registered
+reset is set, and its data outputs are undefined. The bank ignores ``stb_valid``,
 ``walk_valid`` and ``bex_credit`` while its registered reset is set, which
 includes the first cycle in which ``core_rst_n`` is high at its port, and the
 top sends nothing on them before the bank is out of reset. ``cfg_residence``

@@ -308,8 +308,10 @@ Read-modify-write pipeline
 --------------------------
 
 With single-port macros, an operation needs a read slot and a later write
-slot. The pipeline takes one operation (a drain or a clear, age or flush
-operation) every two cycles. An issue flop toggles in every cycle from reset,
+slot. The pipeline takes at most one operation (a drain or a clear, age or
+flush operation) every two cycles. Age and flush operations issue at most two in
+six cycles, because two of them hold all four places of export room until the
+cycle after their cycle 3. An issue flop toggles in every cycle from reset,
 and operations issue only in the cycles in which it is set, so reads fall on one
 parity of cycle and writes on the other. An operation that misses its slot
 waits one cycle. The loop takes 4 cycles, within the 5 that the requirements
@@ -404,7 +406,7 @@ counter         buffer    half      three-quarter   store   store     largest st
 bucket count    10        512       768             12      2^11      1
 packets         12        2^11      3,072           32      2^31      1
 bytes           24        2^23      3 x 2^22        40      2^39      65,535
-losses          14        2^13      3 x 2^11        16      2^15      255
+losses          14        2^13      3 x 2^12        16      2^15      255
 ==============  ========  ========  ==============  ======  ========  ===============
 
 No counter can wrap. A buffer counter takes an update only while it is below
@@ -471,8 +473,11 @@ until the previous set has gone to every bank. The interval timer holds during
 the store clear, during a flush and while AGE_EN is low. A set that was partly
 sent when a flush started is finished after the flush. The cutoff is ``tod_ns``
 as sampled one edge before the walk-operation register loads, minus
-AGE_THRESHOLD, modulo 2^48. The walk period P is 256 x WALK_INTERVAL core cycles
-(61.8 us by default) when no credit holds it back.
+AGE_THRESHOLD, modulo 2^48. The walk period P is 256 x WALK_INTERVAL core cycles,
+and 768 for WALK_INTERVAL below 3 (61.8 us by default), when no credit holds it
+back. A new WALK_INTERVAL takes effect when the running interval ends. Clearing
+AGE_EN pauses the running interval until AGE_EN is set again. The age operation
+that goes out at once is the first after a core reset.
 
 A write of 1 to FLUSH starts a flush unless the store clear or another flush is
 in progress, in which case it is ignored. STATUS.FLUSH_BUSY rises 2 core edges
@@ -544,7 +549,7 @@ so a request raised before a core reset is never executed. Pending and new
 core-register accesses complete with ``apb_pslverr`` while the synchronized flag
 is set.
 
-The crossing needs ``core_clk`` to run at least about three times as fast as
+The crossing needs ``core_clk`` to run at least 4 times as fast as
 ``apb_clk``, which the functional mode meets with a ratio of 10.6. The
 handshakes are relied on only in the functional mode. The register map is in
 the Sundsvall-TCC interface, Registers.
@@ -616,13 +621,13 @@ edge    register that changes
         reset here
 6       the reset registers of the top's units (ingress, walker, export
         path, core side of the register file, channel registers), which
-        also form the core-in-reset flag
-7       first edge at which the top's units are reset, ``upd_ready`` and
-        ``exp_tvalid`` low from here
+        also form the core-in-reset flag; ``upd_ready`` and ``exp_tvalid``
+        fall, so that no transfer completes at edge 7
+7       first edge at which the top's units are reset
 ======  ===================================================================
 
 Every count that the core holds is lost, including those of updates accepted at
-or before edge 7 of the fall. The top's units leave reset one edge after the banks, and a
+or before edge 6 of the fall. The top's units leave reset one edge after the banks, and a
 bank ignores ``stb_valid``, ``walk_valid`` and ``bex_credit`` while its own
 reset register is low, which includes the first cycle in which ``core_rst_n`` is
 high at its pin. The top sends its ``ARB_SLOTS`` export credits to a bank only
