@@ -39,9 +39,29 @@ def boundary_line(session, label, bank, direction):
     return int(found[1]), low, high, worst
 
 
-def check_timing(sessions, banks, limit):
+def check_derates(sessions, cells, derate):
+    """Cells with a typical view only must carry the derate on both sides in every session."""
+    misses = 0
+    print(f"derate of cells with a typical view only, at least {derate:.0%} on each side")
+    for session in sessions:
+        for cell in cells:
+            found = re.search(rf"^typical_derate {re.escape(cell)} instances (\d+) late_min (\S+) at (\S+) early_max (\S+) at (\S+)$",
+                              session["text"], re.M)
+            if not found or int(found[1]) == 0:
+                fail(f"{session['path']} has no typical_derate line for {cell}")
+            late, early = float(found[2]), float(found[4])
+            verdict = "ok" if late >= 1 + derate - 5e-4 and early <= 1 - derate + 5e-4 else "MISS"
+            if verdict == "MISS":
+                misses += 1
+            print(f"  {session['name']} {cell}: {found[1]} instances, late {late:.4f} (at {found[3]}),"
+                  f" early {early:.4f} (at {found[5]}) {verdict}")
+    return misses
+
+
+def check_timing(sessions, banks, limit, cells, derate):
     misses = 0
     slack_misses = 0
+    derate_misses = check_derates(sessions, cells, derate)
     print(f"{'session':12} {'setup WNS':>10} {'setup TNS':>11} {'hold WNS':>9} {'hold TNS':>10}")
     for session in sessions:
         if "slack" not in session:
@@ -79,8 +99,8 @@ def check_timing(sessions, banks, limit):
         if other:
             shown += f"; {other} paths start or end at a port"
         print(f"  {name} {bank} {direction}: {shown}")
-    if slack_misses or misses:
-        fail(f"timing: setup and hold {slack_misses} sessions, boundary skew {misses} items")
+    if slack_misses or misses or derate_misses:
+        fail(f"timing: setup and hold {slack_misses} sessions, boundary skew {misses} items, typical derate {derate_misses} items")
     return 0
 
 
@@ -156,6 +176,8 @@ def main():
     parser.add_argument("--sessions", default="func/SS func/FF shift/SS shift/FF")
     parser.add_argument("--skew", type=float, default=30.0)
     parser.add_argument("--sdc", nargs="*", default=[])
+    parser.add_argument("--typical-cells", default=None)
+    parser.add_argument("--typical-derate", type=float, default=0.10)
     args = parser.parse_args()
 
     sessions = [read_session(path) for path in args.reports]
@@ -166,7 +188,9 @@ def main():
     banks = args.banks.split()
 
     if args.check == "timing":
-        misses = check_timing(sessions, banks, args.skew)
+        if not args.typical_cells:
+            fail("no cells with a typical view only given (--typical-cells)")
+        misses = check_timing(sessions, banks, args.skew, args.typical_cells.split(), args.typical_derate)
     elif args.check == "levels":
         misses = check_levels(sessions, banks, args.skew)
     else:

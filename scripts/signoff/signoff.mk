@@ -42,7 +42,10 @@ SO_BANK_LEF ?= $(BANK_DIR)/tcc_bank.lef
 SO_BANK_STITCH_LOG ?= $(BANK_LOGS)/5_2_scan_stitch.log
 SO_TOP_STITCH_LOG ?= $(TOP_LOGS)/5_2_scan_stitch.log
 SO_TOP_SDC ?= $(TOP_SDC)
+SO_LEVEL_SDCS ?= $(BANK_SDC)
 SO_SDCS ?= $(TOP_SDC) $(BANK_SDC)
+# cells whose only timing view is typical, held to 10% of derate in flat timing
+SO_TYPICAL_CELLS ?= $(sort $(BANK_MACROS) $(TOP_MACROS))
 SO_MEMORY_MODELS ?= tb/sram/fakeram_256x64.sv tb/sram/fakeram_256x128.sv tb/sram/fakeram7_256x256.sv
 so_kit_lefs = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -64,18 +67,19 @@ $(SO_DIR)/estimate/tcc_top.spef: $(SO_TOP_DEF) $(SO_BANK_LEF) $(SO_SCRIPTS)/esti
 # 1 flat timing, one session for each mode and corner
 SO_FLAT := $(SO_DIR)/flat
 so_flat_session = env SIGNOFF_MODE=$(1) FLAT_CORNER=$(2) FLAT_BANKS="$(SO_BANKS)" FLAT_CLOCKS=$(SO_CLOCKS) \
+  FLAT_LEVEL_SDCS="$(or $(5),$(SO_LEVEL_SDCS))" FLAT_TYPICAL_CELLS="$(SO_TYPICAL_CELLS)" \
   FLAT_THREADS=$(SO_THREADS) FLAT_REPORT=$(3) FLAT_LIBS="$(call asap7_libs,$(2)) $(call macro_libs,$(sort $(BANK_MACROS) $(TOP_MACROS)))" \
   FLAT_BANK_NETLIST=$(SO_BANK_NETLIST) FLAT_TOP_NETLIST=$(SO_TOP_NETLIST) \
   FLAT_BANK_SPEF=$(call so_corner,$(SO_BANK_SPEF),$(2)) FLAT_TOP_SPEF=$(call so_corner,$(SO_TOP_SPEF),$(2)) FLAT_SDC=$(4) \
   timeout 1800 $(call run_layout,$(SO_SCRIPTS)/flat_timing.tcl,$(basename $(3)).log)
 SO_FLAT_REPORTS := $(foreach mode,$(SO_MODES),$(foreach corner,$(SO_CORNERS),$(SO_FLAT)/$(mode)_$(corner).txt))
 $(SO_FLAT)/%.txt: $(SO_BANK_NETLIST) $(SO_TOP_NETLIST) $(foreach corner,$(SO_CORNERS),$(call so_corner,$(SO_BANK_SPEF) $(SO_TOP_SPEF),$(corner))) \
-  $(SO_TOP_SDC) $(SO_SCRIPTS)/flat_timing.tcl
+  $(SO_TOP_SDC) $(SO_LEVEL_SDCS) $(SO_SCRIPTS)/flat_timing.tcl
 	@mkdir -p $(@D)
 	$(call so_flat_session,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$@,$(SO_TOP_SDC)) || { tail -5 $(basename $@).log; exit 1; }
 
 signoff-flat-timing: $(SO_FLAT_REPORTS)
-	$(PYTHON) $(SO_SCRIPTS)/flat_check.py timing $^ --banks "$(SO_BANKS)"
+	$(PYTHON) $(SO_SCRIPTS)/flat_check.py timing $^ --banks "$(SO_BANKS)" --typical-cells "$(SO_TYPICAL_CELLS)"
 
 # 4 clock insertion across the levels, and clock-pin slew, from the same sessions
 signoff-clock-levels: $(SO_FLAT_REPORTS)
@@ -185,14 +189,29 @@ so_must_fail = if { $(1); } > $(2) 2>&1; then cat $(2); echo "$(3): passed a bad
   grep -q $(4) $(2) || { cat $(2); echo "$(3): failed for another reason"; exit 1; }; \
   grep -E 'FAIL|MISS' $(2) | head -5; echo "$(3): failed on the bad input, as it must"
 
-# the functional period cut to 300 ps
+# the functional period cut to 300 ps, a report with a boundary skew miss, the
+# partition's constraints left out, the partition's SRAM derate cut to 5%, its
+# global derate made other than the top's, and an exception added to it
 signoff-flat-timing-broken: $(SO_BANK_NETLIST) $(SO_TOP_NETLIST)
 	@mkdir -p $(SO_BROKEN)
 	sed 's/set core_period 943/set core_period 300/' $(SO_TOP_SDC) > $(SO_BROKEN)/short_period.sdc
 	@grep -q 'core_period 300' $(SO_BROKEN)/short_period.sdc || { echo "broken copy not made"; exit 1; }
 	$(call so_flat_session,func,SS,$(SO_BROKEN)/func_SS.txt,$(SO_BROKEN)/short_period.sdc)
-	@$(call so_must_fail,$(PYTHON) $(SO_SCRIPTS)/flat_check.py timing $(SO_BROKEN)/func_SS.txt --sessions func/SS --banks "$(SO_BANKS)",$(SO_BROKEN)/flat_timing.log,flat timing,'setup and hold [1-9]')
-	@$(call so_must_fail,$(PYTHON) $(SO_SCRIPTS)/flat_check.py timing tests/cases/signoff/flat_boundary_skew.txt --sessions func/SS --banks "$(SO_BANKS)",$(SO_BROKEN)/flat_skew.log,boundary skew,'boundary skew [1-9]')
+	@$(call so_must_fail,$(PYTHON) $(SO_SCRIPTS)/flat_check.py timing $(SO_BROKEN)/func_SS.txt --sessions func/SS --banks "$(SO_BANKS)" --typical-cells "$(SO_TYPICAL_CELLS)",$(SO_BROKEN)/flat_timing.log,flat timing,'setup and hold [1-9]')
+	@$(call so_must_fail,$(PYTHON) $(SO_SCRIPTS)/flat_check.py timing tests/cases/signoff/flat_boundary_skew.txt --sessions func/SS --banks "$(SO_BANKS)" --typical-cells "$(SO_TYPICAL_CELLS)",$(SO_BROKEN)/flat_skew.log,boundary skew,'boundary skew [1-9]')
+	mkdir -p $(SO_BROKEN)/no_partition $(SO_BROKEN)/derate
+	: > $(SO_BROKEN)/no_partition.sdc
+	$(call so_flat_session,func,SS,$(SO_BROKEN)/no_partition/func_SS.txt,$(SO_TOP_SDC),$(SO_BROKEN)/no_partition.sdc)
+	@$(call so_must_fail,$(PYTHON) $(SO_SCRIPTS)/flat_check.py timing $(SO_BROKEN)/no_partition/func_SS.txt --sessions func/SS --banks "$(SO_BANKS)" --typical-cells "$(SO_TYPICAL_CELLS)",$(SO_BROKEN)/flat_no_partition.log,partition constraints,'typical derate [1-9]')
+	sed -e '/fakeram/s/-cell_delay 0\.90/-cell_delay 0.95/' -e '/fakeram/s/-cell_delay 1\.10/-cell_delay 1.05/' $(SO_LEVEL_SDCS) > $(SO_BROKEN)/derate_5.sdc
+	@grep -q 'late -cell_delay 1.05 \[get_lib_cells {fakeram' $(SO_BROKEN)/derate_5.sdc || { echo "broken copy not made"; exit 1; }
+	$(call so_flat_session,func,SS,$(SO_BROKEN)/derate/func_SS.txt,$(SO_TOP_SDC),$(SO_BROKEN)/derate_5.sdc)
+	@$(call so_must_fail,$(PYTHON) $(SO_SCRIPTS)/flat_check.py timing $(SO_BROKEN)/derate/func_SS.txt --sessions func/SS --banks "$(SO_BANKS)" --typical-cells "$(SO_TYPICAL_CELLS)",$(SO_BROKEN)/flat_derate.log,SRAM derate,'typical derate [1-9]')
+	sed 's/^set_timing_derate -late 1.05$$/set_timing_derate -late 1.08/' $(SO_LEVEL_SDCS) > $(SO_BROKEN)/global_derate.sdc
+	@grep -q '^set_timing_derate -late 1.08$$' $(SO_BROKEN)/global_derate.sdc || { echo "broken copy not made"; exit 1; }
+	@$(call so_must_fail,$(call so_flat_session,func,SS,$(SO_BROKEN)/derate/global.txt,$(SO_TOP_SDC),$(SO_BROKEN)/global_derate.sdc) || { cat $(SO_BROKEN)/derate/global.txt; false; },$(SO_BROKEN)/flat_global.log,global derate,'is not the top')
+	{ cat $(SO_LEVEL_SDCS); echo 'set_false_path -from [get_ports stb_valid]'; } > $(SO_BROKEN)/exception.sdc
+	@$(call so_must_fail,$(call so_flat_session,func,SS,$(SO_BROKEN)/derate/exception.txt,$(SO_TOP_SDC),$(SO_BROKEN)/exception.sdc) || { cat $(SO_BROKEN)/derate/exception.txt; false; },$(SO_BROKEN)/flat_exception.log,partition exception,'would not be carried')
 
 # reports with a bank clocked 45 ps late and a clock pin slower than the limit
 signoff-clock-levels-broken:
