@@ -42,8 +42,9 @@ extracted from the same layout, and the top's timing views and the SDC are writt
 ``make handoff`` stops when that run is missing or read another layout. The kit has one set of
 extraction rules, so the three SPEF files of a level are alike.
 
-The SRAMs have typical views only. They are timed with a 10% derate at every corner, so every
-figure on a path through a macro is an estimate. No port of the top reaches a macro without a
+The SRAMs have typical views only. They are timed with a 10% derate at every corner, in each
+level's sign-off and in the flat timing across the hierarchy (run flat_derate), so every figure
+on a path through a macro is an estimate. No port of the top reaches a macro without a
 register between, so the port figures below do not rest on the SRAM views, but the top's
 insertion delay and the bank views' internal arcs do.
 

@@ -119,6 +119,8 @@ run                                     date        stage reached          WNS p
 `shared_bank`_ first rev. 4             2026-12-26  flat, own scripts      +1.3      0          +3.3 FF   --        --      --
 `shared_bank`_ tcc_top-rev2             2026-12-26  detailed route         -13.4     -54.4      +11.7 FF  0         1726    --
 `clock_ratio`_                          2026-12-27  RTL, testbench         --        --         --        --        --      --
+`flat_derate`_ first revision          2026-12-27  flat, own scripts      +12.8     0          +3.7 FF   --        --      --
+`flat_derate`_ second revision         2026-12-27  flat, own scripts      +1.3      0          +3.5 FF   --        --      --
 ======================================  ==========  =====================  ========  =========  ========  ========  ======  ========
 
 DRC is not counted before detailed routing, and from routing on it is the router checker's marker
@@ -174,3 +176,4 @@ marked FF. The top's rows rest on a stand-in or on the placed bank's abstract an
 .. _second_revision_derived_netlist: second_revision_derived_netlist.rst
 .. _shared_bank: shared_bank.rst
 .. _clock_ratio: clock_ratio.rst
+.. _flat_derate: flat_derate.rst

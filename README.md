@@ -43,7 +43,7 @@ touch the SRAMs rest on their typical-only views and are estimates.
 | bank hold at FF and SS | slack at least 0 | +7.1 ps FF, +22.9 ps SS | release_1_1, tcc_bank |
 | top setup at SS (bank by its Liberty view) | slack at least 0 | +20.7 ps func, +411 ps shift | release_1_1, tcc_top |
 | top hold at FF and SS | slack at least 0 | +0.6 ps FF, +26.4 ps SS | release_1_1, tcc_top |
-| flat timing, top with four extracted banks | slack at least 0 | setup +12.8 ps func SS; hold +3.7 ps FF | release_1_1, own scripts |
+| flat timing, top with four extracted banks | slack at least 0, every SRAM derated 10% | setup +12.8 ps func SS; hold +3.7 ps FF; all 26 SRAMs at 1.10 and 0.90 | flat_derate (release layouts, scripts of `fb5ecfb`), own scripts |
 | bank registers against the top's mean, flat | within 30 ps | +3.7 to +11.6 ps SS, +8.2 to +15.0 ps FF | release_1_1, own scripts |
 | registers across a bank boundary, flat | within 30 ps | -23.4 to +17.8 ps SS, -20.0 to +24.9 ps FF; all 32 items met | release_1_1, own scripts |
 | clock-path transition, every clock pin, flat | at most 100 ps | 89.6 ps SS, 86.1 ps FF | release_1_1, own scripts |
@@ -78,7 +78,7 @@ release_1_1 (layouts of commit `dc0e262`, in the same clone as the first revisio
 | level sign-off | SIGNOFF PASS | with `--release`, bank SIGNOFF FAIL on its open frozen logic item alone, setup +17.2 ps SS, hold +2.5 ps FF; top SIGNOFF FAIL on its levels item alone (the bank's verdict), setup +16.2 ps SS, hold +3.4 ps FF |
 | clock-path transition, flat | at most 100 ps | 91.3 ps SS, 88.0 ps FF (`u_bank0/u_expq.u_head_gate.u_icg/CLK`) |
 | static IR drop | 3% together | VDD 0.28% + 1.86% = 2.15%, VSS 0.44% + 1.78% = 2.22% |
-| flat setup SS, hold FF | slack at least 0 | +1.3 ps (inside the bank), +3.5 ps |
+| flat setup SS, hold FF | slack at least 0, every SRAM derated 10% | +1.3 ps (inside the bank), +3.5 ps; all 26 SRAMs at 1.10 and 0.90 (run flat_derate, scripts of `fb5ecfb`) |
 | registers across a bank boundary, flat | within 30 ps | -24.1 to +29.0 ps SS, -27.4 to +20.3 ps FF; all 32 items met |
 | scan | every chain shifts | 8 bank chains and 40 top chains flush; the top's chains are the first revision's, flop for flop |
 
@@ -104,7 +104,13 @@ the release's final DEFs, and the tops do not read those scripts. Commits `c271f
 add the option `BANK_FROM_SECOND` (the first revision's bank made from the second revision's final
 layout) and two top steps behind options that follow it, all off by default (run shared_bank);
 both revisions' levels rebuilt at commit `d5eae55` from a copy of the release build gave the
-release's four final DEFs again (same MD5).
+release's four final DEFs again (same MD5). Commit `fb5ecfb` makes the flat timing carry the bank's
+10% derate on its SRAMs, which the sessions had read from the top's constraints alone, so the tag
+macros had 5%. Both revisions rebuilt from an empty build folder at commit `db74e25` gave the
+release's four final DEFs again, and on them the flat slack, boundary skew and clock-path
+transition are those above, with the worst path from a tag macro 10.9 ps lower and still met
+(+59.8 ps and +146.1 ps setup at SS, run flat_derate,
+[runs/flat_derate.rst](runs/flat_derate.rst)).
 
 | revision | signed off | open, with its figure |
 |---|---|---|
@@ -131,7 +137,7 @@ proof, a bounded proof, a checked precondition or its reason (specification, Cas
 mutant check); both levels routed to GDS with scan chains, clock trees balanced at both corners,
 clock paths held to 100 ps, and a scripted ECO stage; the first revision signed off as a whole
 in release 1.1; the project's own sign-off scripts, each seen to fail on a bad input (`make
-signoff-scripts-selftest`); the hand-off views with their checks and an integrator's read-back;
+signoff-scripts-selftest`), the flat timing with every partition derate carried; the hand-off views with their checks and an integrator's read-back;
 the second revision's strip, its pins and its top's scan chains in the first revision's order;
 the second revision's flat boundary skew (each top leaf brought to its own partners inside the
 banks, [runs/boundary_skew.rst](runs/boundary_skew.rst), attempt d) and its clock-path
