@@ -71,5 +71,6 @@ Not run
 
 No level was signed off again, since no layout changed and no path failed. The sign-off
 command, the scan, four-state and IR scripts were not run again here. The diagnostic
-``scripts/diagnostics/boundary_clocks.tcl`` reports clock arrivals only, which no SRAM cell
-derate changes, and still reads the top's constraints alone.
+``scripts/diagnostics/boundary_clocks.tcl``, the other flat session of the project, carries the
+bank's constraints through the same procedures (``scripts/signoff/flat_constraints.tcl``) and was
+run once on the first revision to see it complete; it judges nothing.

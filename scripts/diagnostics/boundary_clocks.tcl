@@ -27,10 +27,18 @@ read_verilog [setting FLAT_TOP_NETLIST]
 link_design tcc_top
 read_spef [setting FLAT_TOP_SPEF]
 foreach bank $banks { read_spef -path $bank [setting FLAT_BANK_SPEF] }
-read_sdc [setting FLAT_SDC]
+source [file dirname [info script]]/../signoff/flat_constraints.tcl
+proc read_constraints {} {
+  read_sdc [setting FLAT_SDC]
+  if {[catch {level_constraints [setting FLAT_SDC] [setting FLAT_LEVEL_SDCS] $::banks} message]} {
+    puts "boundary_clocks: FAIL $message"
+    exit 1
+  }
+}
+read_constraints
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
-read_sdc [setting FLAT_SDC]
+read_constraints
 set_propagated_clock [all_clocks]
 
 proc clock_pin {inst} {

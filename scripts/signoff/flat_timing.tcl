@@ -27,86 +27,15 @@ read_spef [setting FLAT_TOP_SPEF]
 foreach bank $banks { read_spef -path $bank [setting FLAT_BANK_SPEF] }
 read_sdc [setting FLAT_SDC]
 
-# The session reads the top's constraints only, so each partition's constraints
-# on its own cells are carried here. Its derates on library cells are applied to
-# those cells' instances inside every copy of the partition, so that the top's own
-# instances keep the top's derate, and its global derates must equal the top's,
-# which reach the partition's cells too. Anything else that a partition's
-# derates or exceptions name could not be carried, so it stops the session.
-proc sdc_commands {path} {
-  set stream [open $path]
-  set text [read $stream]
-  close $stream
-  set commands {}
-  set command ""
-  foreach line [split $text "\n"] {
-    append command $line "\n"
-    if {[info complete $command]} {
-      set command [string trim $command]
-      if {$command ne "" && ![string match "#*" $command]} { lappend commands $command }
-      set command ""
-    }
+source [file dirname [info script]]/flat_constraints.tcl
+proc carry_level_constraints {} {
+  if {[catch {level_constraints [setting FLAT_SDC] [setting FLAT_LEVEL_SDCS] $::banks} carried]} {
+    note "FAIL $carried"
+    exit 1
   }
-  return $commands
+  note "level_derates instances $carried from [llength [setting FLAT_LEVEL_SDCS]] partition constraints"
 }
-proc global_derates {commands} {
-  set derates {}
-  foreach command $commands {
-    if {![regexp {^set_timing_derate((?:\s+-\w+)*)\s+([0-9.]+)$} $command -> flags value]} continue
-    set sides [lmap side {early late} { if {"-$side" in $flags} { set side } else continue }]
-    if {$sides eq ""} { set sides {early late} }
-    set types [lmap type {cell_delay net_delay cell_check} { if {"-$type" in $flags} { set type } else continue }]
-    if {$types eq ""} { set types {cell_delay net_delay} }
-    foreach side $sides { foreach type $types { dict set derates $side/$type $value } }
-  }
-  return $derates
-}
-proc level_constraints {top_sdc level_sdcs} {
-  set top_derates [global_derates [sdc_commands $top_sdc]]
-  set carried 0
-  foreach path $level_sdcs {
-    set commands [sdc_commands $path]
-    foreach command $commands {
-      set name [regexp -inline {^\S+} $command]
-      if {[regexp {\m(set_false_path|set_multicycle_path|set_max_delay|set_min_delay|set_disable_timing|set_data_check)\M} $command -> exception]} {
-        note "FAIL $path: '$exception' would not be carried into the flat session"
-        exit 1
-      }
-      if {$name ne "set_timing_derate" && [string match "*set_timing_derate*" $command]} {
-        note "FAIL $path: a derate inside '$name' cannot be carried"
-        exit 1
-      }
-    }
-    dict for {key value} [global_derates $commands] {
-      if {![dict exists $top_derates $key] || [dict get $top_derates $key] != $value} {
-        note "FAIL $path: global derate $key $value is not the top's"
-        exit 1
-      }
-    }
-    foreach command $commands {
-      if {![string match "set_timing_derate *" $command] || [dict size [global_derates [list $command]]] > 0} continue
-      if {![regexp {^set_timing_derate((?:\s+-\w+)*)\s+([0-9.]+)\s+(\[get_lib_cells\s[^]]*\])$} $command -> flags value objects]} {
-        note "FAIL $path: '$command' names no library cells alone and cannot be carried"
-        exit 1
-      }
-      if {[catch {uplevel #0 [list subst $objects]} cells] || [llength $cells] == 0} {
-        note "FAIL $path: '$objects' gives no library cell: $cells"
-        exit 1
-      }
-      foreach cell $cells {
-        set name [get_name $cell]
-        foreach bank $::banks {
-          set insts [lsearch -all -inline -glob [lmap inst [get_cells -hierarchical -filter "ref_name == $name"] { get_full_name $inst }] $bank/*]
-          if {$insts eq ""} continue
-          set_timing_derate {*}$flags $value [get_cells $insts]
-          incr carried [llength $insts]
-        }
-      }
-    }
-  }
-  note "level_derates instances $carried from [llength $level_sdcs] partition constraints"
-}
-level_constraints [setting FLAT_SDC] [setting FLAT_LEVEL_SDCS]
+carry_level_constraints
 
 # Before the clock trees exist the clocks stay ideal, and no skew can be measured.
 # Behind the trees the constraints are read again, so that port delays count
@@ -115,7 +44,7 @@ if {$clocks eq "propagated"} {
   set_propagated_clock [all_clocks]
   set ::clock_tree_built 1
   read_sdc [setting FLAT_SDC]
-  level_constraints [setting FLAT_SDC] [setting FLAT_LEVEL_SDCS]
+  carry_level_constraints
   set_propagated_clock [all_clocks]
 }
 note "session mode $mode corner $corner clocks $clocks"

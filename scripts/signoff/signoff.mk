@@ -74,7 +74,7 @@ so_flat_session = env SIGNOFF_MODE=$(1) FLAT_CORNER=$(2) FLAT_BANKS="$(SO_BANKS)
   timeout 1800 $(call run_layout,$(SO_SCRIPTS)/flat_timing.tcl,$(basename $(3)).log)
 SO_FLAT_REPORTS := $(foreach mode,$(SO_MODES),$(foreach corner,$(SO_CORNERS),$(SO_FLAT)/$(mode)_$(corner).txt))
 $(SO_FLAT)/%.txt: $(SO_BANK_NETLIST) $(SO_TOP_NETLIST) $(foreach corner,$(SO_CORNERS),$(call so_corner,$(SO_BANK_SPEF) $(SO_TOP_SPEF),$(corner))) \
-  $(SO_TOP_SDC) $(SO_LEVEL_SDCS) $(SO_SCRIPTS)/flat_timing.tcl
+  $(SO_TOP_SDC) $(SO_LEVEL_SDCS) $(SO_SCRIPTS)/flat_timing.tcl $(SO_SCRIPTS)/flat_constraints.tcl
 	@mkdir -p $(@D)
 	$(call so_flat_session,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$@,$(SO_TOP_SDC)) || { tail -5 $(basename $@).log; exit 1; }
 
