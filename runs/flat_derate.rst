@@ -4,7 +4,8 @@ flat_derate
 Date 2026-12-27. Layouts of both revisions rebuilt on this machine from commit ``db74e25``
 (``make bank top-final``, then ``make REVISION=2 bank top-final``, eight threads for the bank and
 four for the top, build folder empty at the start); flat timing with the scripts of commit
-``fb5ecfb``.
+``fb5ecfb``, and again at commit ``5625c9e``, which moves the procedures that carry the bank's
+constraints into a shared file, with the same reports.
 
 Cause
 -----
