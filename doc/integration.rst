@@ -43,9 +43,9 @@ extracted from the same layout, and the top's timing views and the SDC are writt
 extraction rules, so the three SPEF files of a level are alike.
 
 The SRAMs have typical views only. They are timed with a 10% derate at every corner, in each
-level's sign-off and in the flat timing across the hierarchy (run flat_derate), so every figure
-on a path through a macro is an estimate. No port of the top reaches a macro without a
-register between, so the port figures below do not rest on the SRAM views, but the top's
+level's sign-off and in the flat timing across the hierarchy (run flat_derate, scripts of commit
+``fb5ecfb``), so every figure on a path through a macro is an estimate. No port of the top
+reaches a macro without a register between, so the port figures below do not rest on the SRAM views, but the top's
 insertion delay and the bank views' internal arcs do.
 
 The SDC of a mode and corner is the block's sign-off constraints with the port budgets made

@@ -550,7 +550,8 @@ core-register accesses complete with ``apb_pslverr`` while the synchronized flag
 is set.
 
 The crossing needs ``core_clk`` to run at least 4 times as fast as
-``apb_clk``, which the functional mode meets with a ratio of 10.6. The
+``apb_clk`` (every testbench run passes at 4, run clock_ratio at commit ``db74e25``), which
+the functional mode meets with a ratio of 10.6. The
 handshakes are relied on only in the functional mode. The register map is in
 the Sundsvall-TCC interface, Registers.
 
